@@ -20,7 +20,7 @@ lint:
 bench-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-bench
 
-ci: bench-signoff model-check flow-ci early
+ci: bench-signoff bench-random model-check flow-ci early
 
 # The whole sign-off: the command on the routed design, then the project's
 # own scripts on the same database. Both run before the result is returned.

@@ -10,7 +10,7 @@ BENCH_BINARY = $(BENCH_DIR)/obj/Vbinner_tb
 # the kit's models of the cells that the wrappers instantiate
 BENCH_CELLS = -v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-.PHONY: cases bench-local model-check
+.PHONY: cases bench-local bench-random model-check
 
 cases:
 	python3 tests/gen_cases.py
@@ -38,6 +38,29 @@ bench-local: $(BENCH_BINARY)
 			"$$(grep -E '^(FIGURE|BENCH FAIL)|_cycles |per_kcycle ' $(BENCH_DIR)/$$test.log | tr '\n' ' ')"; \
 	done; \
 	printf 'all runs %.2f s\n' $$(echo "$$(date +%s.%N) - $$total_start" | bc); \
+	exit $$failed
+
+# Every run again from a random power-on state, once for each seed. Verilator fills the design's and
+# the macros' state from +verilator+seed, so a seed that fails can be repeated exactly.
+BENCH_SEEDS := 4 7 12
+
+bench-random: $(BENCH_BINARY)
+	@failed=0; \
+	for seed in $(BENCH_SEEDS); do \
+		passed=0; \
+		for test in $(BENCH_TESTS); do \
+			log=$(BENCH_DIR)/$$test.seed$$seed.log; \
+			$(BENCH_BINARY) +test=$$test +period_ns=1 +verilator+rand+reset+2 +verilator+seed+$$seed > $$log 2>&1; \
+			last=$$(grep -v '^- ' $$log | tail -1); \
+			if [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+				passed=$$((passed + 1)); \
+			else \
+				failed=1; \
+				printf 'seed %s %s FAIL: %s\n' $$seed $$test "$$(grep -m1 -E 'BENCH FAIL|%Error' $$log || echo "$$last")"; \
+			fi; \
+		done; \
+		printf 'seed %s: %d of %d runs pass from a random start\n' $$seed $$passed $(words $(BENCH_TESTS)); \
+	done; \
 	exit $$failed
 
 model-check:

@@ -276,9 +276,12 @@ unchanged until it sees ``cfg_ack`` high. It then lowers ``cfg_req``, and the
 binner lowers ``cfg_ack``. The master may raise ``cfg_req`` again once it has
 seen ``cfg_ack`` low. For a read, ``cfg_rdata`` holds the register's value
 while ``cfg_ack`` is high. The value is the register's at some cycle between
-the request and the acknowledge. A write has taken effect when ``cfg_ack``
-rises. The handshake crosses into ``clk`` and back, so a request takes about
-eight ``cfg_clk`` cycles. Requests are served one at a time in order.
+the request and the acknowledge. ``cfg_rdata`` changes only at the rising
+``cfg_clk`` edge at which ``cfg_ack`` rises, so while ``cfg_ack`` is low it
+still holds the data of the last acknowledge. After a write that data has no
+meaning. A write has taken effect when ``cfg_ack`` rises. The handshake
+crosses into ``clk`` and back, so a request takes about eight ``cfg_clk``
+cycles. Requests are served one at a time in order.
 
 Resets
 ------
@@ -308,11 +311,13 @@ is served normally.
 
 ``cfg_rst_n`` resets the register port. ``cfg_ack`` is low from the fourth
 rising ``cfg_clk`` edge after ``cfg_rst_n`` falls until the next request is
-acknowledged. A request that is cut by this reset is abandoned and is not
-acknowledged. Its write takes effect if the ``clk`` domain had already seen
-the request and not otherwise, so software must write the register again. The
-``clk`` domain is not affected and binning goes on. A request raised in the
-first cycle after the reset ends is served normally.
+acknowledged. ``cfg_rdata`` may change at the first three of those edges and
+is 0 from the fourth until the next acknowledge. A request that is cut by this
+reset is abandoned and is not acknowledged. Its write takes effect if the
+``clk`` domain had already seen the request and not otherwise, so software
+must write the register again. The ``clk`` domain is not affected and binning
+goes on. A request raised in the first cycle after the reset ends is served
+normally.
 
 Ordering and contention
 -----------------------

@@ -8,6 +8,8 @@ write, header word, register value and group count of a case, and a
 generator turns its results into case files that the testbench plays and
 checks cycle by cycle. Sign-off builds the testbench with Verilator and runs
 it once for each of the twelve runs below, on the RTL and on the netlists.
+CI also runs all twelve on the RTL from random power-on states
+(``make bench-random``).
 
 Reference model
 ---------------
@@ -54,7 +56,8 @@ expected.hex   128 bits  list writes in append order, one marker a header dump,
 headers.hex    32 bits   nonzero header words at dump x 4,096 + bin, the rest 0
 =============  ========  =========================================================
 
-The commands are a vertex beat (queued to the stream driver), a register
+The commands are a vertex beat (queued to the stream driver), one beat
+repeated a given number of times, a register
 write or read (read with expected value, mask and an optional second
 allowed value), a poll of a register, waits for a number of cycles, for the
 vertex queue, for an output position or for the register port, the
@@ -73,8 +76,13 @@ The testbench drives ``clk`` from ``+period_ns`` and ``cfg_clk`` at 10 ns
 with a 0.37 ns phase, so their edges never coincide. Both resets are
 asserted from time 0 for six ``cfg_clk`` cycles with the clocks running,
 and no output is judged before the fourth ``clk`` edge of that reset. The
-stream drivers use their own xorshift generators, so the stall patterns do
-not depend on the simulator's seed.
+design's own assertions are held off (``$assertoff``) until that edge as
+well. The reset synchronizer's output is a flop, so from a random power-on
+state it can read low at the first three edges, and the ``if (!reset)``
+guard of an assertion then lets it judge state that no reset has reached
+yet. From the fourth edge the synchronized reset is high and the guard
+works as written. The stream drivers use their own xorshift generators, so
+the stall patterns do not depend on the simulator's seed.
 
 The register master raises a request at a ``cfg_clk`` edge and takes the
 acknowledge at the first edge where it sees ``cfg_ack`` high. It then keeps
@@ -99,9 +107,13 @@ These checks run in every cycle of every run:
   ``rst_n`` falls until the reset has ended, and in the directed cases until
   ``START``
 * ``cfg_ack`` is low from the fourth ``cfg_clk`` edge after ``cfg_rst_n``
-  falls until a new request is raised, never high without a request, stays
-  high until the master has lowered ``cfg_req``, and ``cfg_rdata`` holds
-  while ``cfg_ack`` is high
+  falls until a new request is raised, never high without a request, and
+  stays high until the master has lowered ``cfg_req``
+* ``cfg_rdata`` changes only at the edge where ``cfg_ack`` rises and holds
+  at every other edge, whether ``cfg_ack`` is high or low. In a register
+  port reset it may change at the first three ``cfg_clk`` edges after
+  ``cfg_rst_n`` falls, and it must be 0 from the fourth edge until the next
+  acknowledge
 * a request has an acknowledge within 400 ``cfg_clk`` cycles, and every wait
   has a limit of 400,000 ``clk`` cycles, under a 3 ms watchdog
 
@@ -202,7 +214,11 @@ test=prim_limit     ``PRIM_BASE`` of 0x1FFFC and 0x1FFFF: no merges for      R5,
                     every bank; ``STATUS.PRIM_LIMIT`` set only then, its
                     W1C clear, numbering restarting each frame; each
                     index one bit away from 0x1FFFF first in cleared
-                    bins of all 16 banks
+                    bins of all 16 banks; from ``PRIM_BASE`` 0x1FF0, a
+                    bin in each bank given 0x1FF0 + k and then
+                    0x3FF0 + k, which differs from it in bit 13 alone,
+                    as a strip that comes back to the bin two groups
+                    later and merges there in the bank
 test=registers      reset values, read and write of every field, clamps,      S2
                     read-only fields and bits, unnamed addresses,
                     ``START`` while busy and while ready, counters and
@@ -328,7 +344,7 @@ Results
 
 The table gives ``make bench-local`` (Verilator 5.046, the plain-write macro
 models and the kit's cell models) on the RTL of this checkout. The twelve
-runs take about 2.5 s together and 280,058 ``clk`` cycles.
+runs take about 3.9 s together and 291,278 ``clk`` cycles.
 
 ==================  ======  ===========================================================
 Run                 Result  Figures
@@ -337,7 +353,7 @@ test=primitives     pass    1,267 list writes, 1 dump
 test=screen_edges   pass    184 list writes, 4 dumps
 test=overflow       pass    1,053 list writes, 4 dumps
 test=frames         pass    157 list writes, 7 dumps
-test=prim_limit     pass    483 list writes, 12 dumps
+test=prim_limit     pass    531 list writes, 14 dumps
 test=registers      pass    119 register requests
 test=core_reset     pass    928 list writes, 3 dumps, 398 register requests
 test=cfg_reset      pass    3,564 list writes, 2 dumps, 836 register requests
@@ -374,12 +390,23 @@ edge land (``rst_n`` starts before the access and holds it), and all 58
 cut at the second edge leave the reset value (``rst_n`` starts after the
 access).
 
-A generic Yosys netlist of the RTL (34,289 cells, no delays) passes all
-twelve runs in 4.2 s. From random initial state (``--x-initial unique``)
-with seed 11 and from all ones, every run passes. With seed 12 an RTL
-assertion (``bin_bank.sv`` line 242, in bank 0) fires at 1 ns, during the
-power-on reset, in every run. Six further seeds of every case (``--reseed``
-1000 to 6000 of the generator) pass all twelve runs.
+A generic Yosys netlist of the RTL (34,289 cells, no delays) passed all
+twelve runs in 4.2 s on the cases of commit 58a45fe, before the bit 13
+frame of ``test=prim_limit`` was added. It has not been run on the present
+cases. Six further seeds of every present case (``--reseed`` 1000 to 6000
+of the generator) pass all twelve runs.
+
+From a random power-on state (``+verilator+rand+reset+2``) and without the
+assertion hold-off, three RTL assertions fired at the first ``clk`` edge,
+in every run of the seed: ``queue_overflow`` in ``record_queue.sv`` line
+225 with seed 4, ``coverage_walker.sv`` line 394 with seed 7, and
+``bin_bank.sv`` line 242 in bank 0 with seeds 8 and 12. Each of them is
+guarded by ``if (!reset)`` and fired because the synchronized reset still
+held its power-on value (see Testbench), so the assertions themselves are
+unchanged. With the hold-off, seeds 1 to 30 and the all-ones start
+(``+verilator+rand+reset+1``) pass all twelve runs. ``make bench-random``
+repeats the twelve runs with seeds 4, 7 and 12 in CI, which takes about
+9 s after the bench is built.
 
 Every check was seen to fail. A behavioural stand-in of the binner (used
 only to debug the testbench, not kept) was built once for each injected
@@ -438,50 +465,66 @@ the first of appends to words 0, 1 and 0 of one bank   latency
 losing its pending write (A2)
 =====================================================  ==================================
 
+The later checks (the bit 13 frame, the ``cfg_rdata`` rule and the random
+starts) were shown on altered copies of this checkout's RTL and testbench,
+built outside the repository and run with the present cases.
+
+=====================================================  ==================================
+Altered copy                                           Caught by
+=====================================================  ==================================
+``register_port``'s read gate enabled in every cycle   every run (``cfg_rdata`` rule)
+``cfg_rdata`` not cleared by a port reset              cfg_reset (``cfg_rdata`` rule)
+a bank's merge compare blind to bit 13 of the index    prim_limit
+no merge in a bank for an index with bit 13 set        prim_limit, mixed_random
+testbench without the assertion hold-off               ``make bench-random``, every run
+                                                       of seeds 4, 7 and 12
+a bank assertion that fires at the first request       every run, after the hold-off
+=====================================================  ==================================
+
+The testbench and cases of commit 58a45fe pass the first and the third
+copy in every run, and catch the fourth only in ``test=mixed_random``.
+
 Mutants and coverage
 --------------------
 
-``signoff run signoff/binner.toml --only lock,design,bench,mutants`` on this
-checkout catches 27 of the 30 mutants drawn over all modules (26 needed)
-and all 20 drawn in control logic (14 needed), with 6 set aside by rule.
-The first run, on the previous cases, caught 26 and 19. Two survivors were
+On this checkout,
+``signoff run signoff/binner.toml --only lock,design,bench,coverage,mutants``
+catches 29 of the 30 mutants drawn over all modules (26 needed) and all 20
+drawn in control logic (14 needed), with 6 set aside by rule. The run on
+commit 58a45fe caught 28 and 20, and the first run 26 and 19. Survivors were
 answered by better tests. Near-diagonal segments whose major axis hangs on
 one bit of ``|dx|`` now catch the mutant of the ``x_major`` compare in
 ``primitive_assembly`` through the next segment's stipple phase, since a
 thin segment's box is the same along either axis. The master that keeps
 ``cfg_req`` up after the acknowledge catches the inverted ``!ack_sync`` in
-``register_port``'s ``cfg_ack`` logic, whose ``cfg_ack`` then stays up.
+``register_port``'s ``cfg_ack`` logic, whose ``cfg_ack`` then stays up. The
+macro models invert ``rd_out`` in a cycle with ``ce_in`` low, as a real
+macro may leave it undefined, and so catch bank 7's ``header_capture`` stuck
+at 1 (``test=backpressure``). With ``register_port``'s ``u_read_gate``
+enable stuck at 1, ``cfg_rdata`` copies the core's read data in every cycle
+and changes before ``cfg_ack`` rises, which the ``cfg_rdata`` rule catches
+in every run.
 
 =================================================  ===============================================
 Survivor                                           Why no test catches it
 =================================================  ===============================================
-bank 7's ``request_prim[13]`` inverted             The ports showed no difference with indices one
-(``bin_bank.sv`` line 83)                          bit away from 0x1FFFF and powers of two first
-                                                   in cleared bins of all banks, repeated
-                                                   0x1FFFF appends in every bank, and polylines
-                                                   that come back to a bin one or two groups
-                                                   later. We take it that the bit is inverted
-                                                   alike where the index is stored and where it
-                                                   is compared, which leaves every compare as it
-                                                   was.
-``register_port``'s ``u_read_gate`` enable stuck   The read data copy then loads in every cycle.
-at 1 (``register_port.sv`` line 87)                ``cfg_rdata`` is defined only while ``cfg_ack``
-                                                   is high, and the value it copies changes only
-                                                   at a read access, which never falls in that
-                                                   time.
-bank 7's ``header_capture`` stuck at 1             The plain-write macro model holds ``rd_out``
-(``bin_bank.sv`` line 207)                         while ``ce_in`` is low. With a copy of the
-                                                   models that inverts ``rd_out`` in such cycles,
-                                                   as a real macro may leave it undefined, this
-                                                   mutant is caught (``test=backpressure``) and
-                                                   the RTL still passes all twelve runs.
+bank 7's ``request_prim[13]`` inverted             The register feeds only the bank's own merge
+(``bin_bank.sv`` line 83)                          compare and the ``last`` field that it writes.
+                                                   ``START`` and every header dump clear each word
+                                                   (empty flag set) before its first append, so
+                                                   the inverted bit is stored and compared alike
+                                                   and no compare changes. An RTL copy with this
+                                                   mutant passes all twelve runs, including the
+                                                   bit 13 frame of ``test=prim_limit``, which
+                                                   catches a compare blind to bit 13. We take it
+                                                   as equivalent at the ports. Sign-off's proof
+                                                   leaves it undecided.
 =================================================  ===============================================
 
-``signoff run signoff/binner.toml --only coverage`` gives 99.78% of lines
-(913 of 915) and 99.44% of branches (352 of 354), against 90% each. Its
-list of what was not reached holds the ``else if (marker_send)`` arm at
-``frame_control.sv`` line 185 and the ``default`` item of the ``case`` at
-line 220 (with line 221).
+The same run gives a coverage of 99.78% of lines (916 of 918) and 99.44% of
+branches (352 of 354), against 90% each. Its list of what was not reached
+holds the ``else if (marker_send)`` arm at ``frame_control.sv`` line 185 and
+the ``default`` item of the ``case`` at line 220 (with line 221).
 
 What is not covered
 -------------------
@@ -505,5 +548,9 @@ What is not covered
 * The rule that a beat leaves with fewer than four slots only when no
   further list write is ready, since readiness is internal. Slot order and
   ``lw_keep`` are checked.
+* The design's assertions at the first three ``clk`` edges after power-on,
+  which the testbench holds off. Outputs are not judged there either.
+* The value of ``cfg_rdata`` after a write, which the interface document
+  leaves open. Only that it holds is checked.
 * Scan shift. ``scan_en`` stays 0 in every run.
 * ``LANES`` other than 4.

@@ -31,6 +31,7 @@ module binner_tb;
   localparam logic [7:0] OP_REPORT = 8'h0E;
   localparam logic [7:0] OP_WAIT_REQUEST = 8'h0F;
   localparam logic [7:0] OP_TIMED_RESET = 8'h10;
+  localparam logic [7:0] OP_VERTEX_REPEAT = 8'h11;
 
   localparam real CFG_PERIOD = 10.0;
 
@@ -177,6 +178,11 @@ module binner_tb;
   logic sampled_req = 1'b0;
   logic sampled_ack = 1'b0;
   int linger = 0;
+  logic [31:0] rdata_hold = '0;
+  logic rdata_known = 1'b0;
+  logic rdata_ack = 1'b0;
+  logic rdata_port_up = 1'b1;
+  int rdata_reset_edges = 0;
 
   logic failed = 1'b0;
 
@@ -650,6 +656,36 @@ module binner_tb;
     end
   end
 
+  // cfg_rdata changes only at the edge where cfg_ack rises, and a port reset leaves it 0 from the fourth
+  // edge after cfg_rst_n falls. The value seen at an edge is the one set at the edge before.
+  always @(posedge cfg_clk) begin
+    if (rdata_reset_edges == 4) begin
+      if (cfg_rdata != 32'h0) begin
+        fail($sformatf("cfg_rdata %08x after the fourth cfg_clk edge of a port reset", cfg_rdata));
+      end
+      rdata_hold = '0;
+      rdata_known = 1'b1;
+    end else if (rdata_reset_edges > 0) begin
+      rdata_hold = cfg_rdata;
+    end else if (cfg_ack && !rdata_ack) begin
+      rdata_hold = cfg_rdata;
+      rdata_known = 1'b1;
+    end else if (rdata_known && cfg_rdata != rdata_hold) begin
+      fail($sformatf("cfg_rdata changed from %08x to %08x with cfg_ack at %b and not rising",
+                     rdata_hold, cfg_rdata, cfg_ack));
+    end
+    rdata_ack = cfg_ack;
+
+    if (!cfg_rst_n && rdata_port_up) begin
+      rdata_reset_edges = 1;
+    end else if (rdata_reset_edges > 0 && rdata_reset_edges < 4) begin
+      rdata_reset_edges = rdata_reset_edges + 1;
+    end else begin
+      rdata_reset_edges = 0;
+    end
+    rdata_port_up = cfg_rst_n;
+  end
+
   // sequencer tasks
   task automatic wait_vertices();
     int waited;
@@ -950,10 +986,14 @@ module binner_tb;
     set_lw_mode(READY_LOW, 32'h1, 32'h0);
 
     // both resets from time 0, with the clocks running
+    // The design's assertions wait for the fourth clk edge as well: until the reset synchronizer has
+    // filled, its output and the state that it guards may hold any power-on value.
+    $assertoff;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
     repeat (4) @(posedge clk);
     checking = 1'b1;
+    $asserton;
     repeat (6) @(posedge cfg_clk);
     #(2.0);
     cfg_rst_n = 1'b1;
@@ -970,6 +1010,15 @@ module binner_tb;
         OP_VERTEX: begin
           vertex_queue[vertex_tail] = program_counter;
           vertex_tail = vertex_tail + 1;
+        end
+        OP_VERTEX_REPEAT: begin
+          if (vertex_tail + int'(word[223:192]) > STIMULUS_WORDS) begin
+            fail("vertex queue overflow");
+          end
+          repeat (int'(word[223:192])) begin
+            vertex_queue[vertex_tail] = program_counter;
+            vertex_tail = vertex_tail + 1;
+          end
         end
         OP_WRITE, OP_READ: begin
           if (word[243]) begin

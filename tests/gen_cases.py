@@ -33,6 +33,7 @@ OP_QUIET_END = 0x0D
 OP_REPORT = 0x0E
 OP_WAIT_REQUEST = 0x0F
 OP_TIMED_RESET = 0x10
+OP_VERTEX_REPEAT = 0x11
 
 # register command flags
 NO_WAIT = 0x01
@@ -152,6 +153,12 @@ class Case:
         if stamp_last is not None:
             self.stamp_last_write(indices, stamp_last)
         return indices
+
+    def repeated_beat(self, tdata, count, note=None):
+        """One beat sent count times in a row, as a single stimulus line."""
+        self.command(OP_VERTEX_REPEAT, arg0=count, data=tdata, note=note)
+        for _ in range(count):
+            self.take_outputs(self.model.beat(tdata, False))
 
     def frame_end(self, junk=0, note=None):
         return self.beat(bm.frame_end_beat(junk), note=note)
@@ -666,6 +673,22 @@ def case_prim_limit(case):
         case.frame_end()
         case.point(TILE * 2, TILE * 2, size=100)
         case.point(TILE * 2, TILE * 2, size=100)
+    case.frame_end()
+    case.wait_idle()
+    case.read_counters()
+
+    # Bit 13 of the index in all 16 banks: a bin takes 0x1FF0 + k first and 0x3FF0 + k later, which
+    # differs from it in bit 13 alone and must append. The later one is a strip that moves on to the
+    # next tile and comes back two groups later, so its return merges in the bank, not in the walker.
+    case.write(bm.REG_PRIM_BASE, 0x1FF0)
+    case.frame_end()
+    bins = [(3 * (bank % 4), 3 * (bank // 4)) for bank in range(16)]
+    for tx, ty in bins:
+        case.point(*tile_point(tx, ty), size=1)
+    case.repeated_beat(bm.vertex_beat(-2000, -2000, 1), 0x3FF0 - 0x2000, note="off-screen points up to 0x3FEF")
+    for tx, ty in bins:
+        case.strip([tile_point(tx, ty, 40, 40), tile_point(tx, ty, 200, 60), tile_point(tx + 1, ty, 60, 80),
+                    tile_point(tx + 1, ty, 200, 200), tile_point(tx, ty, 100, 200)])
     case.frame_end()
     case.wait_idle()
     case.read_counters()
