@@ -18,7 +18,7 @@ COMMON = flow/settings.tcl flow/common.tcl
 CONSTRAINTS = $(sort $(wildcard constraints/*.sdc))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan place flow-ci early drop flow-stamp-force
+.PHONY: synth floorplan place flow-ci early drop flow-stamp-force bump-sources bump-sources-check
 
 # stamp NAME, INPUTS, VARIABLES
 define stamp
@@ -64,6 +64,14 @@ $(eval $(call stamp,bumps,flow/bump_sources.tcl $(COMMON) $(FLOW_BUILD)/3_pdn.od
 $(FLOW_BUILD)/power/sources.toml: $(STAMPS)/bumps.md5
 	$(OPENROAD) flow/bump_sources.tcl > $(LOGS)/bump_sources.log 2>&1 || (tail -20 $(LOGS)/bump_sources.log; exit 1)
 
+# The sign-off configuration includes a committed copy of the feed points.
+bump-sources: $(FLOW_BUILD)/power/sources.toml
+	cp $< signoff/bump_sources.toml
+
+bump-sources-check: $(FLOW_BUILD)/power/sources.toml
+	@cmp -s $< signoff/bump_sources.toml || { echo "signoff/bump_sources.toml differs from the floorplan's feed points: run make bump-sources"; diff $< signoff/bump_sources.toml | head -5; exit 1; }
+	@echo "bump sources match the floorplan"
+
 # placement reports and picture
 $(eval $(call stamp,report,flow/place_report.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/7_place.odb,THREADS=$(THREADS)))
 $(REPORTS)/place/func_summary.txt: $(STAMPS)/report.md5
@@ -93,7 +101,7 @@ synth: $(FLOW_BUILD)/synth/binner.v
 floorplan: $(FLOW_BUILD)/3_pdn.odb $(FLOW_BUILD)/power/sources.toml
 place: $(FLOW_BUILD)/7_place.odb $(REPORTS)/place/func_summary.txt $(REPORTS)/place/shift_summary.txt $(REPORTS)/place/place.png
 drop: $(REPORTS)/drop.done
-flow-ci: $(FLOW_BUILD)/7_place.odb $(REPORTS)/check_setup_shift.txt $(REPORTS)/floorplan_check.txt
+flow-ci: $(FLOW_BUILD)/7_place.odb $(REPORTS)/check_setup_shift.txt $(REPORTS)/floorplan_check.txt bump-sources-check
 	$(FLOW_ENV) bash tests/floorplan_check/test.sh
 
 early: $(FLOW_BUILD)/7_place.odb

@@ -69,3 +69,51 @@ S3     An asynchronously asserted reset reaches    moderate  The reset synchroni
        logic being reset, and ``lw_valid`` can
        fall inside the merger's setup window.
 =====  ==========================================  ========  =================================================  ==================================
+
+Floorplan at the frozen outline
+-------------------------------
+
+The frozen outline is about 10 um narrower than the first-cut core, so the
+bank rows moved west and the floorplan section of the specification was
+rewritten. The new floorplan and the requirements were given to a reviewer
+who had no part in it, who worked the cases below through it with figures
+from the first placement at the outline (place-2). Each row gives what holds,
+the fix where one was needed, and the run that covers it.
+
+=====  ==========================================  ========  =================================================  ==================================
+Id     Case and finding                            Verdict   Fix                                                Covered by
+=====  ==========================================  ========  =================================================  ==================================
+F1     Area: 21,855 um2 of cells, taps and         holds     None. The specification now says that edge setup   Floorplan check (utilization),
+       macros is 53.0% of the 41,263 um2 core.                sits at the west end of the band.                  place-3 density map
+       The west part holds 4,949 um2 free for
+       about 1,800 um2 of front end, but the
+       placer put edge setup into the west end
+       of the middle band.
+F2     Pin counts: 6.9 to 27 pin-layer tracks a    holds     None.                                              Floorplan check (pin sides and
+       pin on every edge span, including the 77                                                                  spans), detailed route
+       register pins between the input queue
+       and bank 0. 18 register and 7 scan pins
+       meet an M5 strap and jog in the margin,
+       as in record-1.
+F3     Channels: 442 to 451 free vertical tracks   marginal  The south row is mirrored top to bottom (R180 and  Bank rows of the placement report
+       for 278 pins in each bank channel, but the            MX). The second M7 strap set no longer covers the  (place-3), global-route congestion
+       south row had its read data at the far                 output queue and its channel.                      map, detailed route
+       end of the channel (24 to 42 um). The
+       output queue channel had 525 free tracks
+       for 534 pins, because the doubled M7
+       straps covered it.
+F4     Straps over the middle band: M6 18.4% and   holds     The denser M7 straps in the east now cover only    Power grid report (flow/pdn.tcl),
+       M7 18.3% of tracks against 20%. The east              the east strip, as the specification says.         drop at placement
+       M7 densification covered 58 um, not the
+       9 um east strip.
+F5     Short edges: the list-write outputs missed  fails     The list-write pins span 70 um centred on the      Port paths of the placement report
+       setup by 22.1 ps at placement, through a              output queue. The vertex pins moved to y 6 to 56.  (place-3), sign-off setup
+       head-register fan-out tree spread over
+       130 um of pins; nine vertex pins sat
+       beside the input queue.
+F6     Data flow, clock pin and drop: front end    marginal  None beyond F3 to F5.                              Placed and routed setup, clock
+       to banks 94 ps, record queue to packer                                                                    report, drop at placement and
+       +19.7 ps, clock pin 7 um from the flop                                                                    sign-off ``ir``
+       centroid, drop 2.59% and 2.65% at
+       placement against 3%.
+=====  ==========================================  ========  =================================================  ==================================

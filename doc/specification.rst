@@ -253,42 +253,81 @@ The outline follows from the frozen netlist. ``make outline``
 (checks/outline.tcl) takes the placed netlist's area after scan, 6,197 um2
 of cells, 229 um2 of taps and 15,449 um2 of macros, and gives a 2:1 die of
 293.76 x 146.88 um, long side west to east, with a core of 289.44 x 142.56 um
-inside a 2.16 um margin, at 53.0% utilization. The placements so far use the
-first-cut core of 300 x 150 um below. The frozen core is about 10 um narrower
-than the centred bank rows and the output queue pair need, so at that
-outline the bank rows move west, closer to the input queue, and the front
-end keeps the area south of the input queue.
+inside a 2.16 um margin, at 53.0% utilization. The flow lays out exactly
+this outline (flow/settings.tcl).
 
 Floorplan
 ---------
 
-The core is about 300 x 150 um, a 2:1 rectangle, fixed at RTL freeze from 53%
-utilization. Data flows west to east through the middle band, and the macros
-sit on the north and south edges, out of its way.
+The core is 289.44 x 142.56 um. Data flows west to east through the middle
+band, and the macros sit on the north and south edges, out of its way. The
+vertex pins and the input queue are at the west end, then the front end
+(input stage, primitive assembly, expander and edge setup), the walker and
+crossbar in the band between the two bank rows, the record queue at the east
+end of the band, and the output queue pair with the packer against the east
+edge, where the list-write pins leave.
 
 ==================================  ==============================  ==================
 Object                              Place (core, um)                Orientation
 ==================================  ==============================  ==================
-input queue                         x 0 to 17, y 66 to 150          MY, pins east
-front end                           x 0 to 58, south of the input
-                                    queue
-banks 0 to 7                        y 108 to 150, four pairs from   MY and R0 pairs,
-                                    x 58 to 242                     pins facing an 8 um
+input queue                         x 0 to 16.72, y 58.56 to        MY, pins east
+                                    142.56
+front end                           x 0 to 45, south of and beside
+                                    the input queue
+banks 0 to 7                        y 100.56 to 142.56, four pairs  MY and R0 pairs,
+                                    from x 47.24 to 231.00          pins facing an 8 um
                                                                     channel
 banks 8 to 15                       y 0 to 42, same x               as banks 0 to 7
-walker, crossbar, bank logic        middle band, y 42 to 108
-output queue                        x 247 to 291, y 33 to 117       A MY, B R0, 10 um
-                                                                    channel
-packer and output registers         around the output queue
+walker, crossbar, bank logic        middle band, y 42 to 100.56
+record queue                        east end of the middle band
+output queue                        x 237.00 to 280.44, y 29.28     A MY, B R0, 10 um
+                                    to 113.28                       channel
+packer and output registers         strips north, south and east
+                                    of the output queue
 ==================================  ==============================  ==================
 
 The vertex pins are on the west edge (y 10 to 60), the list-write pins on the
-east edge, the register port and both clocks on the north edge, and the scan
-ports on the south edge. Only M5 to M7 pass over a macro, so the wide buses
-stay in the middle band. The request bus carries ``LANES`` slots of about 48
-bits east, and results return on one ``LANES`` x 64-bit bus that each bank
-drives into its request's slot. The output queue's 534 pins need the 10 um
-channel, since a 5 um one leaves only about 280 free vertical tracks.
+east edge (y 6.3 to 136.3), the register port on the north edge between the
+input queue and bank 0 (x 19.5 to 45), and ``clk`` and ``rst_n`` on the north
+edge in the centre gap between the bank pairs (x 139.1). The scan ports are on
+the south edge outside the bank row, chains of the west half at x 2 to 45 and
+of the east half at x 242.4 to 285.4. Only M5 to M7 pass over a macro, so the
+wide buses stay in the middle band. The request bus carries ``LANES`` slots of
+about 48 bits east, and results return on one ``LANES`` x 64-bit bus that each
+bank drives into its request's slot.
+
+The width of the core is shared out from the east edge, since the output
+queue pair and the bank rows have fixed sizes and the front end takes what
+is left:
+
+==========================================  ==========  ==================
+Part                                        Width (um)  x (core, um)
+==========================================  ==========  ==================
+east strip (packer, list-write registers)   9.00        280.44 to 289.44
+output queue pair and its channel           43.44       237.00 to 280.44
+gap to the bank rows (two 2 um halos)       6.00        231.00 to 237.00
+bank rows: four pairs of 41.44              183.76      47.24 to 231.00
+(16.72 + 8 + 16.72), two 4 um pair gaps
+and the 10 um centre gap
+front end and output of the input queue     47.24       0 to 47.24
+==========================================  ==========  ==================
+
+The input queue takes 16.72 um of the west part plus its 2 um halo, so the
+front end has a 26.5 um column east of the input queue (y 58.56 to 142.56) and
+the whole 45 um width south of it (y 0 to 58.56), about 5,100 um2, next to the
+vertex pins and the input queue's pins. The middle band is 58.56 um high and
+183.76 um long, about 10,800 um2 for the walker, the crossbar and the bank
+logic, and the strips around the output queue add about 3,800 um2 for the
+packer. At the frozen outline the placed cells (6,426 um2 with taps) take a
+quarter of the area outside the macros.
+
+Each bank pair faces an 8 um channel with its two macros' 278 signal pins
+(139 each, on M4 along the 42 um edge). The channel opens into the middle band,
+where each bank's logic sits at the channel's mouth. The output queue's 534
+pins need its 10 um channel, since a 5 um one leaves only about 280 free
+vertical tracks. The first-cut plan centred the bank rows on a 300 um core;
+at the frozen outline that would need 296.6 um, so the rows move west against
+the front end and keep the east gap of 6 um to the output queue.
 
 Macros and cells, at the plan's sizes:
 

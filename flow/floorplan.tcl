@@ -10,17 +10,6 @@ link_design $design_top
 read_constraints func
 
 # outline
-# From RTL freeze the core follows the cells' and macros' area at the target
-# utilization; taps add about 4% of the cell area.
-if {$outline_from_utilization} {
-  set area 0.0
-  foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]] * ([$master isBlock] ? 1.0 : 1.04)}]
-  }
-  set core_height [expr {sqrt($area / $utilization_target / $aspect_ratio)}]
-  set core_width [expr {$core_height * $aspect_ratio}]
-}
 set site_width 0.054
 set core_width [expr {floor($core_width / $site_width) * $site_width}]
 set die_width [expr {$core_width + 2 * $core_margin}]
@@ -34,29 +23,32 @@ set core_height [expr {[microns [$core_box dy]]}]
 puts [format "outline: core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
 
 # macro places
-# Banks sit in pairs facing an 8 um channel, four pairs to a row centred on
-# the core; the output queue pair faces its own channel east of the banks.
+# The output queue pair stands against the east strip, facing its own
+# channel. Banks sit in pairs facing an 8 um channel, four pairs to a row,
+# and the rows end a short gap west of the output queue, so that the front
+# end keeps the area south and east of the input queue.
+set queue_x [expr {$core_width - $output_queue_east_strip - 2 * $macro_width - $output_queue_channel}]
+set queue_y [expr {($core_height - $queue_height) / 2}]
 set pair_width [expr {2 * $macro_width + $bank_channel}]
 set rows_width [expr {4 * $pair_width + 2 * $bank_pair_gap + $bank_centre_gap}]
-set row_start [expr {($core_width - $rows_width) / 2}]
+set row_start [expr {$queue_x - $bank_row_queue_gap - $rows_width}]
+if {$row_start < $macro_width + 2 * $macro_halo} {
+  error [format "a %.2f um core leaves the bank rows only %.2f um from the west edge" $core_width $row_start]
+}
 set places {}
 for {set pair 0} {$pair < 4} {incr pair} {
   set x [expr {$row_start + $pair * ($pair_width + $bank_pair_gap) + ($pair >= 2 ? $bank_centre_gap - $bank_pair_gap : 0)}]
-  foreach {row y} [list 0 [expr {$core_height - $bank_height}] 1 0.0] {
+  foreach {row y west east} [list 0 [expr {$core_height - $bank_height}] MY R0 1 0.0 R180 MX] {
     set left [expr {8 * $row + 2 * $pair}]
-    dict set places bank$left [list $x $y MY]
-    dict set places bank[expr {$left + 1}] [list [expr {$x + $macro_width + $bank_channel}] $y R0]
+    dict set places bank$left [list $x $y $west]
+    dict set places bank[expr {$left + 1}] [list [expr {$x + $macro_width + $bank_channel}] $y $east]
   }
 }
 dict set places input_queue [list 0.0 [expr {$core_height - $queue_height}] MY]
-set queue_x [expr {$core_width - $output_queue_east_strip - 2 * $macro_width - $output_queue_channel}]
-set queue_y [expr {($core_height - $queue_height) / 2}]
 dict set places output_queue_a [list $queue_x $queue_y MY]
 dict set places output_queue_b [list [expr {$queue_x + $macro_width + $output_queue_channel}] $queue_y R0]
-set needed_width [expr {$rows_width + 2 * (2 * $macro_halo + $output_queue_east_strip + 2 * $macro_width + $output_queue_channel)}]
-if {$core_width < $needed_width} {
-  error [format "a %.1f um core is too narrow for the centred bank rows and the output queue, which need %.1f um" $core_width $needed_width]
-}
+set centre_gap [expr {$row_start + 2 * $pair_width + $bank_pair_gap + $bank_centre_gap / 2}]
+puts [format "bank rows x %.2f to %.2f, output queue x %.2f, centre gap at %.2f" $row_start [expr {$row_start + $rows_width}] $queue_x $centre_gap]
 
 # Macro origins go on the site grid in x and on the M4 track grid in y, so
 # their left-edge pins meet M4 tracks in either orientation.
@@ -129,7 +121,7 @@ set pin_edges [list \
   vertex    [list west  {*}$vertex_pin_span] \
   list      [list east  [expr {$half_list - $list_pin_half_span}] [expr {$half_list + $list_pin_half_span}]] \
   register  [list north {*}$register_pin_span] \
-  clock     [list north [expr {$core_width / 2 - 1.0}] [expr {$core_width / 2 + 1.0}]] \
+  clock     [list north [expr {$centre_gap - 1.0}] [expr {$centre_gap + 1.0}]] \
   scan_west [list south {*}$scan_pin_west_span] \
   scan_east [list south {*}$scan_east_span]]
 foreach {group edge} $pin_edges {

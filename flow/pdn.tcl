@@ -20,7 +20,9 @@ foreach {layer strap} [list M5 $m5_strap M6 $m6_strap M7 $m7_strap] {
 
 # The middle band lies between the bank rows and spans them from west to
 # east. Outside it (the macro rows for M6, the front end and the east strip
-# for M7) a second set of straps halves the pitch.
+# for M7) a second set of straps halves the pitch. The output queue and its
+# channel keep the plain M7 pitch, since the channel's 534 pins need its
+# vertical tracks.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 lassign {1e9 0.0 0.0 1e9} band_x0 band_x1 band_y0 band_y1
@@ -50,7 +52,8 @@ proc add_outside_straps {layer strap low high extent} {
   }
 }
 add_outside_straps M6 $m6_strap $band_y0 $band_y1 [microns [$core dy]]
-add_outside_straps M7 $m7_strap $band_x0 $band_x1 [microns [$core dx]]
+set east_strip_x [expr {[microns [$core dx]] - $output_queue_east_strip}]
+add_outside_straps M7 $m7_strap $band_x0 $east_strip_x [microns [$core dx]]
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

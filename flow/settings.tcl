@@ -25,11 +25,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_AS
 set abc_driver_cell BUFx2_ASAP7_75t
 set abc_load_ff 3.898
 
-# floorplan outline: fixed at RTL freeze from the utilization target as a
-# 2:1 rectangle; until then the first-cut core of the floorplan is used
-set outline_from_utilization 0
-set core_width 300.0
-set core_height 150.0
+# frozen outline, from make outline at RTL freeze
+set core_width 289.44
+set core_height 142.56
 set utilization_target 0.53
 set utilization_tolerance 0.06
 set aspect_ratio 2.0
@@ -43,6 +41,7 @@ set queue_height 84.0
 set bank_channel 8.0
 set bank_pair_gap 4.0
 set bank_centre_gap 10.0
+set bank_row_queue_gap 6.0
 set output_queue_channel 10.0
 set output_queue_east_strip 9.0
 set macro_halo 2.0
@@ -50,10 +49,10 @@ set macro_pattern(bank) {bank\D*(\d+)}
 set macro_pattern(input_queue) {input}
 
 # pin regions, core coordinates in um
-set vertex_pin_span {10.0 60.0}
-set register_pin_span {20.0 56.0}
-set list_pin_half_span 65.0
-set scan_pin_west_span {4.0 54.0}
+set vertex_pin_span {6.0 56.0}
+set register_pin_span {19.5 45.0}
+set list_pin_half_span 35.0
+set scan_pin_west_span {2.0 45.0}
 set scan_pin_east_margin 4.0
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
@@ -91,4 +90,17 @@ set place_pad 1
 # reports
 set bank_pending_pattern {*pending_data*}
 set congestion_tile 5.0
-set output_queue_region {235.0 20.0 300.0 130.0}
+set output_queue_region {230.0 20.0 289.44 122.56}
+
+# decap and fill
+# Decaps are placed before detailed routing, largest first, and plain
+# fillers after it, both in every Vt flavour.
+set decap_masters {}
+set filler_masters {}
+foreach vt $vt_list {
+  set flavour [string map {VT ""} $vt]
+  foreach size {10 6 4 2 1} {
+    lappend decap_masters DECAPx${size}_ASAP7_75t_$flavour
+  }
+  lappend filler_masters FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}

@@ -19,6 +19,12 @@ record-1   b11b1f8  GDS, full sign-off   +34.9      0.0       -16.3      0      
 record-2   132af19  make signoff from   +30.2      0.0       -8.1       0         0      44,951
                     a clean checkout
                     (SIGNOFF OPEN)
+place-2    (none)   detailed placement   -22.1      -45.0     n/a        0         n/a    41,263
+                    at the frozen
+                    outline
+place-3    (this)   detailed placement   +5.9       0.0       -10.2      0         n/a    41,263
+                    after the floorplan
+                    review
 =========  =======  ===================  =========  ========  =========  ========  =====  ===========
 
 The overflow of place-1 comes from a trial global route with 25% of the

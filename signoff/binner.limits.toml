@@ -79,3 +79,18 @@ min = 900
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20
+
+# outline fixed at RTL freeze: a 2:1 die, long side west to east, from 53%
+# utilization of the frozen netlist (die 293.76 x 146.88 um)
+[[goal]]
+figure = "die_area_um2"
+min = 43140
+max = 43150
+
+[[goal]]
+figure = "die_width_um"
+max = 293.77
+
+[[goal]]
+figure = "die_height_um"
+max = 146.89

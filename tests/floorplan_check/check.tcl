@@ -86,15 +86,17 @@ proc expect_macro {role orientation x0 y0 x1 y1} {
   }
 }
 expect_macro input_queue MY 0 "" "" $core_height
-set centre [expr {$core_width / 2}]
+set row_west [expr {$core_width - 242.20}]
+set row_east [expr {$row_west + 183.76}]
 for {set bank 0} {$bank < 16} {incr bank} {
   set north [expr {$bank < 8}]
   set column [expr {$bank % 8}]
   set pair [expr {$column / 2}]
-  set left [expr {$centre - 91.88 + $pair * 45.44 + ($pair >= 2 ? 6.0 : 0.0) + ($column % 2) * 24.72}]
+  set left [expr {$row_west + $pair * 45.44 + ($pair >= 2 ? 6.0 : 0.0) + ($column % 2) * 24.72}]
   set y0 [expr {$north ? "" : 0}]
   set y1 [expr {$north ? $core_height : ""}]
-  expect_macro bank$bank [expr {$column % 2 ? "R0" : "MY"}] $left $y0 [expr {$left + 16.72}] $y1
+  set orientation [expr {$north ? ($column % 2 ? "R0" : "MY") : ($column % 2 ? "MX" : "R180")}]
+  expect_macro bank$bank $orientation $left $y0 [expr {$left + 16.72}] $y1
 }
 set queue_y [expr {$core_height / 2 - 42.0}]
 expect_macro output_queue_a MY [expr {$core_width - 52.44}] $queue_y "" ""
@@ -122,8 +124,7 @@ foreach inst [$block getInsts] {
 if {$intruders > 5} { fault "[expr {$intruders - 5}] more cells inside macro keep-outs" }
 
 # pin sides and spans
-set row_west [expr {$centre - 91.88}]
-set row_east [expr {$centre + 91.88}]
+set centre_gap [expr {$row_west + 91.88}]
 foreach term [$block getBTerms] {
   set name [$term getName]
   if {[$term getSigType] in {POWER GROUND}} continue
@@ -132,13 +133,13 @@ foreach term [$block getBTerms] {
   set y [microns [expr {[$box yCenter] - [$core yMin]}]]
   set side [expr {[$box xMin] <= [$die xMin] ? "west" : ([$box xMax] >= [$die xMax] ? "east" : ([$box yMax] >= [$die yMax] ? "north" : ([$box yMin] <= [$die yMin] ? "south" : "inside")))}]
   if {[string match vtx_* $name]} {
-    set ok [expr {$side eq "west" && ($name eq "vtx_tready" || ($y >= 10 && $y <= 60))}]
+    set ok [expr {$side eq "west" && ($name eq "vtx_tready" || ($y >= 6 && $y <= 56))}]
   } elseif {[string match lw_* $name]} {
     set ok [expr {$side eq "east"}]
   } elseif {[string match cfg_* $name]} {
-    set ok [expr {$side eq "north" && $x >= 20 && $x <= 56}]
+    set ok [expr {$side eq "north" && $x >= 18.72 && $x <= $row_west - 2.0}]
   } elseif {$name in {clk rst_n}} {
-    set ok [expr {$side eq "north" && abs($x - $centre) <= 5.0}]
+    set ok [expr {$side eq "north" && abs($x - $centre_gap) <= 5.0}]
   } elseif {[string match scan_* $name]} {
     set ok [expr {$side eq "south" && ($x < $row_west || $x > $row_east)}]
   } else {
