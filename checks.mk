@@ -13,6 +13,7 @@ CHAIN_LIMIT = 400
 SLVT_SHARE = 0.25
 UTILIZATION = 0.53
 UTILIZATION_BAND = 0.01
+CLOCK_SKEW = 60
 
 # The checks read the flow's databases and the bench logs as they stand and
 # fail when one is missing. They never start the flow or the bench, whose
@@ -40,7 +41,7 @@ targets:
 	@mkdir -p $(CHECKS_BUILD)/targets
 	@THREADS=$(CHECK_THREADS) FLOW_BUILD=$(FLOW_BUILD) CHECK_ODB=$(CHECK_ODB) BENCH_DIR=$(BENCH_DIR) \
 		LIMITS=signoff/binner.limits.toml RTL_FROZEN=$(RTL_FROZEN) UTILIZATION=$(UTILIZATION) \
-		UTILIZATION_BAND=$(UTILIZATION_BAND) SLVT_SHARE=$(SLVT_SHARE) CHAIN_LIMIT=$(CHAIN_LIMIT) \
+		UTILIZATION_BAND=$(UTILIZATION_BAND) SLVT_SHARE=$(SLVT_SHARE) CHAIN_LIMIT=$(CHAIN_LIMIT) CLOCK_SKEW=$(CLOCK_SKEW) \
 		$(CHECK_OPENROAD) checks/targets.tcl > $(CHECKS_BUILD)/targets/targets.log 2>&1; \
 		status=$$?; $(CHECK_LINES) $(CHECKS_BUILD)/targets/targets.log; \
 		[ $$status -eq 0 ] || { grep -q '^FAIL targets' $(CHECKS_BUILD)/targets/targets.log || \

@@ -10,6 +10,7 @@ set utilization_target $::env(UTILIZATION)
 set utilization_band $::env(UTILIZATION_BAND)
 set slvt_limit $::env(SLVT_SHARE)
 set chain_limit $::env(CHAIN_LIMIT)
+set clock_skew_limit $::env(CLOCK_SKEW)
 
 set results {}
 proc result {verdict item text} {
@@ -154,6 +155,24 @@ if {!$clock_tree} {
     result REPORT port_clocks [format "%s: %d registers, insertion %.0f to %.0f ps (mean %.0f), skew %.0f ps, placement parasitics" \
       $interface [llength $arrivals] $low $high $mean [expr {$high - $low}]]
   }
+}
+
+# Skew of the core clock over every register and macro clock pin, clock
+# gates aside, at SS
+if {$clock_tree} {
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name !~ ICG*" [all_registers -clock clk -cells]] -filter "is_clock"] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    result FAIL clock_skew "no clock pins on clk"
+  } else {
+    set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
+    result [expr {$skew <= $clock_skew_limit ? "PASS" : "FAIL"}] clock_skew [format "clk over %d pins: %.1f ps at SS, limit %.0f ps, placement parasitics" \
+      [llength $arrivals] $skew $clock_skew_limit]
+  }
+} else {
+  result FAIL clock_skew "no clock tree yet in $database"
 }
 
 # bench figures against the goals of the limits file

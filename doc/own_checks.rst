@@ -101,6 +101,11 @@ port_clocks        clock arrival at the registers that the vertex, list
                    and register ports reach in one stage, reported per
                    interface with placement parasitics. It fails with "no
                    clock tree yet" on a database without one
+clock_skew         spread of the ``clk`` arrival over every register and
+                   macro clock pin, clock gates aside, at SS with placement
+                   parasitics, at most 60 ps (the clock tree's goal in the
+                   specification). It fails with "no clock tree yet" on a
+                   database without one
 latency_cycles     ``FIGURE latency_cycles`` of the latency run, against
                    the goal in the limits file
 groups_per_kcycle  ``FIGURE groups_per_kcycle`` of the workload run,
@@ -151,3 +156,14 @@ bench figures of 21 and 850
 the database before scan                outline refuses a netlist before
                                         scan
 ======================================  ====================================
+
+Bump feed points
+----------------
+
+The sign-off configuration includes ``signoff/bump_sources.toml``, which
+flow/bump_sources.tcl generates from the power grid of the floorplan.
+``make bump-sources`` copies the generated file into ``signoff/``, and
+``make bump-sources-check``, part of ``make flow-ci``, fails when the
+committed copy differs from what the script gives for the committed
+floorplan. It was seen to fail once on a copy with one feed point moved by
+0.1 um.

@@ -180,8 +180,16 @@ proc require_legal_macros {} {
     if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
       lappend faults "$role outside the core"
     }
-    if {([$box xMin] - [$core xMin]) % [dbu 0.054] != 0 || ([$box yMin] - [dbu $core_margin]) % [dbu 0.048] != 0} {
+    if {([$box xMin] - [$core xMin]) % [dbu 0.054] != 0} {
       lappend faults "$role off the placement grid"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      lassign [$iterm getAvgXY] found x y
+      if {($y - [dbu 0.012]) % [dbu 0.048] != 0} {
+        lappend faults "$role has pins off the M4 tracks"
+        break
+      }
     }
     foreach {other other_box} $boxes {
       if {[$box xMin] < [lindex $other_box 2] && [lindex $other_box 0] < [$box xMax] &&

@@ -50,15 +50,38 @@ dict set places output_queue_b [list [expr {$queue_x + $macro_width + $output_qu
 set centre_gap [expr {$row_start + 2 * $pair_width + $bank_pair_gap + $bank_centre_gap / 2}]
 puts [format "bank rows x %.2f to %.2f, output queue x %.2f, centre gap at %.2f" $row_start [expr {$row_start + $rows_width}] $queue_x $centre_gap]
 
-# Macro origins go on the site grid in x and on the M4 track grid in y, so
-# their left-edge pins meet M4 tracks in either orientation.
+# Macro origins go on the site grid in x and on the M4 track grid in y.
+# A macro mirrored top to bottom has its pins off the tracks by the
+# mirrored offset, so it moves up until its pins are on them again; pins
+# off the tracks cannot be reached by the router.
 set macros [find_macros]
 set m4_pitch 0.048
+set m4_offset 0.012
+proc track_error {inst} {
+  global m4_pitch m4_offset
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    lassign [$iterm getAvgXY] found x y
+    set error [expr {fmod([microns $y] - $m4_offset, $m4_pitch)}]
+    if {$error < 0} { set error [expr {$error + $m4_pitch}] }
+    return $error
+  }
+}
 dict for {role inst} $macros {
   lassign [dict get $places $role] x y orientation
   set x [expr {$core_margin + round($x / $site_width) * $site_width}]
   set y [expr {$core_margin + floor($y / $m4_pitch + 1e-6) * $m4_pitch}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  set error [track_error $inst]
+  if {$error > 0.0005 && $error < $m4_pitch - 0.0005} {
+    lassign [$inst getLocation] origin_x origin_y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $origin_x [expr {$origin_y + [dbu [expr {$m4_pitch - $error}]]}]
+  }
+  set error [track_error $inst]
+  if {$error > 0.0005 && $error < $m4_pitch - 0.0005} {
+    error [format "%s has its pins %.3f um off the M4 tracks" $role $error]
+  }
   $inst setPlacementStatus FIRM
 }
 

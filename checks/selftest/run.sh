@@ -61,10 +61,10 @@ printf 'FIGURE latency_cycles 21\nBENCH PASS\n' > $work/bench/latency.log
 printf 'FIGURE groups_per_kcycle 850\nBENCH PASS\n' > $work/bench/workload.log
 targets_env="THREADS=$threads FLOW_BUILD=$flow CHECK_ODB=$work/slvt_square_die_clock_mix.odb BENCH_DIR=$work/bench
   LIMITS=signoff/binner.limits.toml RTL_FROZEN=1 UTILIZATION=0.70 UTILIZATION_BAND=$UTILIZATION_BAND
-  SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT"
+  SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=60"
 env $targets_env $openroad checks/targets.tcl > $work/targets.log 2>&1
 status=$?
-for item in utilization slvt_share scan_chains outline port_clocks latency_cycles groups_per_kcycle; do
+for item in utilization slvt_share scan_chains outline port_clocks clock_skew latency_cycles groups_per_kcycle; do
   if [ $status -ne 0 ] && grep -q "^FAIL *$item " $work/targets.log; then
     echo "PASS targets, $item: fails"
   else
