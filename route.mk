@@ -8,14 +8,25 @@ FINAL = $(FLOW_BUILD)/final
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = SS TT FF
 
-.PHONY: cts route final gds views
+.PHONY: cts route eco final gds views clock-report
 
 $(eval $(call stage,8_cts,flow/cts.tcl,$(FLOW_BUILD)/7_place.odb,$(CONSTRAINTS)))
-$(eval $(call stage,9_global_route,flow/route.tcl,$(FLOW_BUILD)/8_cts.odb,$(CONSTRAINTS)))
+$(eval $(call stage,8_shift_hold,flow/shift_hold.tcl,$(FLOW_BUILD)/8_cts.odb,$(CONSTRAINTS)))
+$(eval $(call stage,9_global_route,flow/route.tcl,$(FLOW_BUILD)/8_shift_hold.odb,$(CONSTRAINTS)))
 $(eval $(call stage,10_detail_route,flow/detail_route.tcl,$(FLOW_BUILD)/9_global_route.odb,))
+$(FLOW_BUILD)/10_detail_route.spef: $(FLOW_BUILD)/10_detail_route.odb
+
+# timing ECO on the routed database, one session for each mode
+$(eval $(call stamp,11_eco,flow/eco.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef,THREADS=$(THREADS)))
+$(FLOW_BUILD)/11_eco.odb: $(STAMPS)/11_eco.md5
+	@mkdir -p $(LOGS)
+	@date +%s > $(LOGS)/11_eco.start
+	MODE=func $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_func.log 2>&1 || (tail -20 $(LOGS)/11_eco_func.log; exit 1)
+	MODE=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_shift.log 2>&1 || (tail -20 $(LOGS)/11_eco_shift.log; exit 1)
+	@echo "11_eco $$(( $$(date +%s) - $$(cat $(LOGS)/11_eco.start) )) s" >> $(LOGS)/runtimes.txt
 
 # fill, final database, DEF, netlist and parasitics
-$(eval $(call stamp,final,flow/finish.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/10_detail_route.odb,THREADS=$(THREADS)))
+$(eval $(call stamp,final,flow/finish.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/11_eco.odb,THREADS=$(THREADS)))
 $(FINAL)/binner.odb: $(STAMPS)/final.md5
 	@mkdir -p $(LOGS)
 	@date +%s > $(LOGS)/final.start
@@ -37,8 +48,23 @@ $(VIEWS)/binner.lef: $(STAMPS)/views.md5
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$(corner).log 2>&1 || { tail -20 $(LOGS)/views_$(corner).log; exit 1; };)
 	cp $(FINAL)/binner.v $(FINAL)/binner.spef $(FINAL)/binner.sdc $(VIEWS)/
 
-cts: $(FLOW_BUILD)/8_cts.odb
+# the project's clock report: skew and insertion delay at SS, slew at TT
+# clock_report NAME, DATABASE, PARASITICS
+define clock_report
+$(eval $(call stamp,clock_$(1),flow/clock_report.tcl $(COMMON) $(CONSTRAINTS) $(2),))
+$(REPORTS)/clock/$(1)_SS.txt $(REPORTS)/clock/$(1)_TT.txt: $(STAMPS)/clock_$(1).md5
+	$$(foreach corner,SS TT,CHECKPOINT=$(1) CORNER=$$(corner) PARASITICS=$(3) $(OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_$(1)_$$(corner).log 2>&1 || { tail -20 $(LOGS)/clock_$(1)_$$(corner).log; exit 1; };)
+endef
+$(eval $(call clock_report,8_cts,$(FLOW_BUILD)/8_cts.odb,placement))
+$(eval $(call clock_report,9_global_route,$(FLOW_BUILD)/9_global_route.odb,global_route))
+$(eval $(call clock_report,final,$(FINAL)/binner.odb $(FINAL)/binner.spef,spef))
+CLOCK_REPORTS = $(foreach stage,8_cts 9_global_route final,$(REPORTS)/clock/$(stage)_SS.txt $(REPORTS)/clock/$(stage)_TT.txt)
+clock-report: $(CLOCK_REPORTS)
+	@cat $^
+
+cts: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/8_shift_hold.odb
 route: $(FLOW_BUILD)/10_detail_route.odb
+eco: $(FLOW_BUILD)/11_eco.odb
 final: $(FINAL)/binner.odb
 gds: $(FINAL)/binner.gds
 views: $(VIEWS)/binner.lef $(FINAL)/binner.gds

@@ -360,10 +360,66 @@ drop map calls for it. Nothing is drawn above M7.
 Clock tree and scan
 -------------------
 
-Each clock has one tree from its north-edge pin. The SRAM clock pins hang on
-the register tree beside the flops that feed and read them, so that a macro
-and its logic see the same clock. Clock gates sit behind the clock_gate
-wrapper with ``scan_en`` on the test enable.
+Each clock has one tree from its north-edge pin. ``clk`` enters in the
+centre gap of the north bank row (x 139.1), so that the trunk runs straight
+down into the middle band, and the tree spreads from there west to the front
+end and east to the output queue over M4 to M7. ``cfg_clk`` enters with the
+register port between the input queue and bank 0 and clocks only the 80
+registers of the port.
+
+The 96 clock gates are placed by the placer beside the registers that they
+gate, one gate to each enable (a bank's request, result and pending
+registers each have one, at the channel's mouth). The tree builder
+(``clock_tree_synthesis``) makes an H-tree of BUFx16f and BUFx12f buffers
+from the pin to the gates and to leaf buffers, and a subtree below each
+gate. Leaves drive at most 20 sinks within 25 um, which keeps every clock
+pin's slew under the 60 ps limit at TT. We estimate clock wires on M5
+(``set_wire_rc -clock -layer M5``), which the tree mostly uses. A register
+that the builder leaves on a trunk net gets a buffer of its own.
+
+The 19 macro clock pins are taken off the net before the tree is built,
+since the builder would otherwise give them a tree of their own, clocked
+well before their registers. Each macro is then hung on the net that clocks
+the nearest clock gate of its logic, through a BUFx12f at its clock pin.
+
+The builder does not balance gated and ungated branches well. A gated
+register sees the gate and the gate's subtree (two or three buffers) where
+an ungated one sees only a leaf, so after the builder the registers' clock
+arrivals spread over about 190 ps at SS (run cts-2). We then balance the
+tree ourselves. The sinks are grouped by the cell that drives them, and each
+group whose latest sink is earlier than a target, the 80th percentile of the
+groups, gets BUFx2 delay cells (about 25 ps each at SS, driving a leaf
+buffer) ahead of its leaf buffer, or a buffer of its own behind the driver
+where that driver also clocks a gate or another buffer. Delay cells are
+buffers like the tree's, so most of the balance found at SS holds at FF. A
+group with port registers is never delayed past the target, since the
+specification holds those registers within 50 ps of the mean arrival. The
+macros aim 20 ps ahead of their registers, which eases their 50 ps of input
+hold and gives their read paths, the tightest in the design, a little more
+time. Groups later than the target are left as they are: moving a branch up
+the tree to an earlier net trades buffer delay for wire delay, which scales
+differently between SS and FF (run cts-1), and delaying every group to the
+latest one costs more hold at FF than it saves (run cts-3).
+
+The target insertion delay follows from the tree's depth. From the pin to a
+gated register there are about four buffer levels of some 30 ps at SS to the
+gate, the gate (about 40 ps), two or three subtree levels, and the wire, so
+about 400 to 450 ps at SS. The goal for the skew over all register and macro
+clock pins is 60 ps at SS: 10 ps of balancing tolerance around the target,
+up to 25 ps of rounding to whole delay cells, about 10 ps of wire skew within
+a leaf, and the macros' 20 ps lead. The groups later than the target keep
+the skew above that goal (see the README for the measured figure). The flow's
+clock report (flow/clock_report.tcl) gives skew and insertion delay at SS
+and clock pin slew at TT after the tree, after global route and on the
+extracted final design.
+
+Most hold buffers serve scan inputs. A scan flop's SI is fed straight from
+its chain neighbour's QN, so the path is a clock-to-output alone (about
+28 ps at FF) against the SI hold time and the 10 ps uncertainty, and any
+skew between the two neighbours' leaves costs a buffer. The check is the
+same in the functional and the shift mode. Hold is repaired with a 5 ps
+margin after the tree, in shift mode and after global route, and the ECO
+stage on the routed design mends what extraction shows.
 
 Scan is full scan with muxed scan flops, in chains of at most 400 flops of
 one clock each, stitched by placement. The number of chains follows from the

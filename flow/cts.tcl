@@ -58,9 +58,11 @@ foreach inst [$block getInsts] {
 }
 
 # trees
-set clock_buffer BUFx12_ASAP7_75t_$flavour
-clock_tree_synthesis -root_buf $clock_buffer -buf_list [list $clock_buffer] \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+# Leaves of at most 20 sinks within 25 um keep every clock pin's slew low.
+set clock_buffer BUFx12f_ASAP7_75t_$flavour
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_$flavour -buf_list [list $clock_buffer] \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 25 \
+  -repair_clock_nets -dont_use_dummy_load
 
 # SRAM clock pins onto the register tree
 # Most registers beside a macro sit behind a clock gate. Each macro gets a
@@ -103,6 +105,196 @@ foreach {inst root} $macro_clocks {
 }
 detailed_placement
 
+# registers on trunk nets
+# A register left on a net that also drives clock buffers sees the trunk's
+# slew, so it gets a buffer of its own.
+set trunk_sinks 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]} continue
+  set pin [expr {[$master isBlock] ? [$inst findITerm clk] : [$inst findITerm CLK]}]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  set shared 0
+  foreach load [$net getITerms] {
+    if {[$load isInputSignal] && [regexp {^(BUF|ICG)} [[[$load getInst] getMaster] getName]]} { set shared 1 }
+  }
+  if {!$shared} continue
+  lassign [$pin getAvgXY] found x y
+  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins [list [$inst getName]/[[$pin getMTerm] getName]] \
+    -location [list [microns $x] [microns $y]] -buffer_name clkbuf_sink_[incr trunk_sinks] -net_name clknet_sink_$trunk_sinks
+  [$pin getNet] setSigType CLOCK
+}
+puts "registers moved off trunk nets: $trunk_sinks"
+
+# long leaves
+# Where the legalizer has pushed a leaf buffer away from its sinks (down a
+# bank channel, say), the leaf's wire breaks the clock pin slew limit. Such
+# a leaf gets a second buffer at its sinks' centre.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set leaf_slew_limit 50.0
+set long_leaves 0
+set drivers {}
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name !~ ICG*" [all_registers -cells]] -filter "is_clock"] {
+  if {[get_property $pin slew_max_rise] <= $leaf_slew_limit} continue
+  set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+  if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] $driver }
+}
+dict for {name driver} $drivers {
+  set sinks {}
+  set first ""
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm [[$driver getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend sinks [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    if {$first eq ""} { set first $iterm }
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $sinks]
+  insert_buffer -buffer_cell $clock_buffer -net [[$driver getNet] getName] -load_pins $sinks \
+    -location [list [microns [expr {$sum_x / $count}]] [microns [expr {$sum_y / $count}]]] \
+    -buffer_name clkbuf_long_[incr long_leaves] -net_name clknet_long_$long_leaves
+  [$first getNet] setSigType CLOCK
+}
+detailed_placement
+puts "long leaves given a second buffer: $long_leaves"
+
+# balancing
+# The tree builder balances gated and free branches coarsely: after it the
+# registers' clock arrivals spread over about 190 ps at SS. Sinks are grouped
+# by the cell that drives them, and every group whose latest sink is early
+# against a target near the latest group gets delay buffers ahead of its
+# driver, or behind it where the driver also clocks a gate or another buffer.
+# Delay cells scale with the corner as the tree's buffers do, so the
+# balance holds at FF too. Macros aim a little ahead of their registers,
+# which eases their 50 ps of input hold.
+set ::clock_tree_built 1
+read_constraints func
+set_propagated_clock [all_clocks]
+set delay_buffer BUFx2_ASAP7_75t_$flavour
+set delay_estimate 25.0
+set balance_tolerance 10.0
+set target_percentile 0.8
+set macro_lead 20.0
+
+# Port registers, which a port reaches through logic alone or which reach a
+# port so, never get more delay than their group lacks: sign-off holds them
+# within 50 ps of the mean arrival.
+proc is_register {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^(DFF|SDF|DHL|DLL)} [$master getName]]}]
+}
+set port_registers {}
+foreach term [$block getBTerms] {
+  if {[string match scan_* [$term getName]] || [$term getName] in {clk cfg_clk} || [$term getSigType] in {POWER GROUND}} continue
+  set nets [list [$term getNet]]
+  set seen {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    if {[$term getIoType] eq "INPUT"} {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_register $inst]} { dict set port_registers [$inst getName] 1; continue }
+        if {[string match ICG* [[$inst getMaster] getName]]} continue
+        foreach out [$inst getITerms] { if {[$out isOutputSignal]} { lappend nets [$out getNet] } }
+      }
+    } else {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set inst [$driver getInst]
+      if {[is_register $inst]} { dict set port_registers [$inst getName] 1; continue }
+      foreach in [$inst getITerms] { if {[$in isInputSignal]} { lappend nets [$in getNet] } }
+    }
+  }
+}
+
+proc leaf_groups {clock} {
+  set groups {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name !~ ICG*" [all_registers -clock $clock -cells]] -filter "is_clock"] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} { error "[get_full_name $pin] has no clock driver" }
+    set key [[$driver getInst] getName]
+    set arrival [get_property $pin arrival_max_rise]
+    if {[[[$iterm getInst] getMaster] isBlock]} { set arrival [expr {$arrival + $::macro_lead}] }
+    if {![dict exists $groups $key]} { dict set groups $key [list $driver {} -1e9 0] }
+    lassign [dict get $groups $key] driver pins latest ports
+    if {[dict exists $::port_registers [[$iterm getInst] getName]]} { incr ports }
+    dict set groups $key [list $driver [lappend pins $iterm] [expr {max($latest, $arrival)}] $ports]
+  }
+  return $groups
+}
+
+set inserted 0
+set targets {}
+set balance_lines {}
+for {set round 1} {$round <= 5} {incr round} {
+  estimate_parasitics -placement
+  set changed 0
+  foreach clock {clk cfg_clk} {
+    set groups [leaf_groups $clock]
+    set latests [lsort -real [lmap {key group} $groups {lindex $group 2}]]
+    if {![dict exists $targets $clock]} {
+      dict set targets $clock [lindex $latests [expr {int($target_percentile * ([llength $latests] - 1))}]]
+    }
+    set target [dict get $targets $clock]
+    lappend balance_lines [format "round %d %-7s %4d leaves, latest sink %.1f to %.1f ps, target %.1f ps" \
+      $round $clock [llength $latests] [lindex $latests 0] [lindex $latests end] $target]
+    dict for {key group} $groups {
+      lassign $group driver pins latest ports
+      set steps [expr {int(floor(($target - $latest) / $delay_estimate + ($ports ? 0.0 : 0.5)))}]
+      if {$target - $latest <= $balance_tolerance || $steps < 1} continue
+      set inst [$driver getInst]
+      lassign [$inst getLocation] x y
+      set location [list [microns $x] [microns $y]]
+      if {[string match BUF* [[$inst getMaster] getName]] && [llength [[$driver getNet] getITerms]] == [llength $pins] + 1} {
+        set cell $delay_buffer
+        set first [$inst findITerm A]
+        set loads [list [$inst getName]/A]
+      } else {
+        set cell $clock_buffer
+        set steps 1
+        set first [lindex $pins 0]
+        set loads [lmap iterm $pins {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach iterm $pins {
+          lassign [$iterm getAvgXY] found pin_x pin_y
+          set sum_x [expr {$sum_x + $pin_x}]
+          set sum_y [expr {$sum_y + $pin_y}]
+        }
+        set location [list [microns [expr {$sum_x / [llength $pins]}]] [microns [expr {$sum_y / [llength $pins]}]]]
+      }
+      # insert_buffer adds a number to the names given, so each new buffer is
+      # found as the driver of its first load.
+      for {set step 0} {$step < $steps} {incr step} {
+        incr inserted
+        insert_buffer -buffer_cell $cell -net [[$first getNet] getName] -load_pins $loads -location $location \
+          -buffer_name clkdelay_$inserted -net_name clkdelay_net_$inserted
+        [$first getNet] setSigType CLOCK
+        set buffer [[[$first getNet] getFirstOutput] getInst]
+        set cell $delay_buffer
+        set first [$buffer findITerm A]
+        set loads [list [$buffer getName]/A]
+      }
+      incr changed
+    }
+  }
+  if {!$changed} break
+  detailed_placement
+}
+lappend balance_lines "registers moved off trunk nets: $trunk_sinks, long leaves given a second buffer: $long_leaves, delay buffers added: $inserted"
+puts [join $balance_lines \n]
+
 # constraints again, with the tree
 # The port budgets now count from the registers' mean clock arrival.
 set ::clock_tree_built 1
@@ -121,19 +313,13 @@ proc report_corners {stage} {
   puts "$stage\n[join $lines \n]"
   return $lines
 }
-set summary [list "# Written by flow/cts.tcl from $build_dir/7_place.odb"]
+set summary [list "# Written by flow/cts.tcl from $build_dir/7_place.odb" {*}$balance_lines]
 lappend summary {*}[report_corners "after the tree"]
 
 # timing repair
-# Scan inputs are held at 0 in the functional mode, which hides their long
-# wires from repair_design. Shift mode times them from the registers' mean
-# clock arrival with no minimum delay, and so does the repair here.
-unset_case_analysis [concat $core_scan_inputs $register_scan_inputs]
-set_input_delay {*}[at_mean_arrival clk] -min 0 $core_scan_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_scan_inputs
 repair_design
 repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 15 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
 
 # legalization
 detailed_placement

@@ -1,7 +1,7 @@
 # Fill, final database, DEF, netlist and parasitics
 source [file join [file dirname [info script]] common.tcl]
 
-read_checkpoint 10_detail_route
+read_checkpoint 11_eco
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach file [liberty_files $name] { read_liberty -corner $corner $file }
@@ -10,15 +10,19 @@ set reports $build_dir/reports/final
 file mkdir $reports $build_dir/final
 
 # filler cells
-# Plain fillers of each Vt flavour, since a gap is filled with the flavour
-# of its neighbours; the taps stay where the floorplan put them.
-set fillers {}
-foreach vt $vt_list {
-  set flavour [string map {VT ""} $vt]
-  lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
-}
-filler_placement $fillers
+# Plain fillers close the gaps that the decaps left, in the Vt flavour of
+# each gap's neighbours. The taps stay where the floorplan put them.
+filler_placement $filler_masters
 check_placement -verbose
+set fill {decaps 0 fillers 0}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master in $filler_masters} {
+    dict incr fill fillers
+  } elseif {$master in $decap_masters} {
+    dict incr fill decaps
+  }
+}
 global_connect
 require_supplies
 
@@ -26,7 +30,7 @@ require_supplies
 # database and the DEF are written first.
 write_checkpoint final/$design_top
 write_def $build_dir/final/$design_top.def
-write_verilog -remove_cells [concat $fillers [list $tap_cell]] $build_dir/final/$design_top.v
+write_verilog -remove_cells [concat $filler_masters $decap_masters [list $tap_cell]] $build_dir/final/$design_top.v
 
 # parasitics, one rule set for every corner
 define_process_corner -ext_model_index 0 X
@@ -41,7 +45,9 @@ write_sdc -no_timestamp $build_dir/final/$design_top.sdc
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/final/$design_top.spef
 }
-set lines [list "# Written by flow/finish.tcl from $build_dir/10_detail_route.odb, extracted parasitics"]
+set lines [list "# Written by flow/finish.tcl from $build_dir/11_eco.odb, extracted parasitics" \
+  [format "decap cells %d, filler cells %d, instances in all %d" [dict get $fill decaps] [dict get $fill fillers] \
+    [llength [[ord::get_db_block] getInsts]]]]
 foreach corner {slow fast} {
   lappend lines [format "%-6s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $corner \
     [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \

@@ -31,7 +31,7 @@ dict for {role inst} [find_macros] {
   set box [$inst getBBox]
   set band_x0 [expr {min($band_x0, [microns [expr {[$box xMin] - [$core xMin]}]])}]
   set band_x1 [expr {max($band_x1, [microns [expr {[$box xMax] - [$core xMin]}]])}]
-  if {[$box yMin] == [$core yMin]} {
+  if {[$box yMin] < [$core yCenter]} {
     set band_y0 [expr {max($band_y0, [microns [expr {[$box yMax] - [$core yMin]}]])}]
   } else {
     set band_y1 [expr {min($band_y1, [microns [expr {[$box yMin] - [$core yMin]}]])}]

@@ -1,7 +1,7 @@
 # Global route on M2 to M7, then repair with its parasitics
 source [file join [file dirname [info script]] common.tcl]
 
-read_checkpoint 8_cts
+read_checkpoint 8_shift_hold
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach file [liberty_files $name] { read_liberty -corner $corner $file }
@@ -72,21 +72,17 @@ foreach row $rows {
 write_report $reports/congestion_map.txt [join $map \n]
 
 estimate_parasitics -global_routing
-set summary [list "# Written by flow/route.tcl from $build_dir/8_cts.odb"]
+set summary [list "# Written by flow/route.tcl from $build_dir/8_shift_hold.odb"]
 lappend summary {*}[report_corners "after global route"]
 
 # repair with global route parasitics
-# scan inputs repaired as shift mode times them
-unset_case_analysis [concat $core_scan_inputs $register_scan_inputs]
-set_input_delay {*}[at_mean_arrival clk] -min 0 $core_scan_inputs
-set_input_delay {*}[at_mean_arrival cfg_clk] -min 0 $register_scan_inputs
 repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 10 -setup_margin 0 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_timing.rpt

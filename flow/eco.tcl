@@ -1,0 +1,235 @@
+# Timing ECO on the routed database by sizing and buffering, with incremental routing
+source [file join [file dirname [info script]] common.tcl]
+
+# The functional session starts from the routed database and the shift
+# session from its result. Each reads the parasitics that were extracted
+# beside its input, because extraction in this session would drop the
+# router's patches from the database that it writes.
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
+set source [dict get {func 10_detail_route shift 11_eco} $mode]
+read_checkpoint $source
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach file [liberty_files $name] { read_liberty -corner $corner $file }
+}
+set ::clock_tree_built 1
+read_constraints $mode
+set_propagated_clock [all_clocks]
+set_dont_use $dont_use_cells
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$source.spef
+}
+set reports $build_dir/reports/eco
+file mkdir $reports
+set block [ord::get_db_block]
+
+# Slack at both corners and the electrical violations. The fanout count
+# crashes the session when no fanout check has run before it, so the
+# violator report comes first.
+proc census {report} {
+  report_check_types -violators -max_slew -max_capacitance -max_fanout > $report
+  set counts [dict create slew [sta::max_slew_violation_count] \
+    capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
+  foreach corner {slow fast} {
+    dict set counts setup_$corner [sta::worst_slack -scene $corner -max]
+    dict set counts setup_tns_$corner [sta::total_negative_slack -scene $corner -max]
+    dict set counts hold_$corner [sta::worst_slack -scene $corner -min]
+    dict set counts hold_tns_$corner [sta::total_negative_slack -scene $corner -min]
+  }
+  return $counts
+}
+
+proc census_lines {counts} {
+  set lines {}
+  foreach corner {slow fast} {
+    lappend lines [format "%-6s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $corner \
+      [dict get $counts setup_$corner] [dict get $counts setup_tns_$corner] \
+      [dict get $counts hold_$corner] [dict get $counts hold_tns_$corner]]
+  }
+  lappend lines [format "slew %d, capacitance %d, fanout %d violations" \
+    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+  return $lines
+}
+
+proc failing {counts} {
+  foreach key {setup_slow setup_fast hold_slow hold_fast} {
+    if {[dict get $counts $key] < 0} { return 1 }
+  }
+  return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0}]
+}
+
+# The untouched input is this session's result. A copy keeps its input's
+# time, so the checkpoint is touched to stay newer than its make stamp.
+proc keep_input {} {
+  global build_dir source
+  if {$source ne "11_eco"} {
+    foreach extension {odb spef} {
+      file copy -force $build_dir/$source.$extension $build_dir/11_eco.$extension.tmp
+      file rename -force $build_dir/11_eco.$extension.tmp $build_dir/11_eco.$extension
+    }
+  }
+  file mtime $build_dir/11_eco.odb [clock seconds]
+}
+
+# Each signal net's pins, to find the nets that the repairs changed.
+proc net_terminals {} {
+  set terminals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set pins [lmap bterm [$net getBTerms] {$bterm getName}]
+    foreach iterm [$net getITerms] {
+      lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set terminals [$net getName] [lsort $pins]
+  }
+  return $terminals
+}
+
+set before [census $reports/${mode}_violators_before.txt]
+set summary [list "# Written by flow/eco.tcl ($mode) from $build_dir/$source.odb, extracted parasitics" "before the ECO"]
+lappend summary {*}[census_lines $before]
+puts [join $summary \n]
+
+if {![failing $before]} {
+  lappend summary "nothing to fix, $source written unchanged as 11_eco"
+  write_report $reports/${mode}_summary.txt [join $summary \n]
+  write_report $reports/${mode}_changes.txt "# Written by flow/eco.tcl ($mode): no change"
+  puts "nothing to fix"
+  keep_input
+  exit
+}
+
+# decaps out
+# They fill most of the free sites, so they come out for the repairs and
+# go back once the new and resized cells are legal.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $decap_masters} { odb::dbInst_destroy $inst }
+}
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+set terminals [net_terminals]
+
+# repairs
+# Unchanged nets keep their extracted parasitics, and the nets that the
+# repairs make get none (EST-0027), so the margins are small. The figures
+# after the ECO come from a new extraction.
+set_wire_parasitics
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+
+# changed cells
+set added {}
+set resized {}
+set present {}
+set changes [list "# Written by flow/eco.tcl ($mode): cells added, resized and removed"]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  dict set present $name 1
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+    lappend changes "added   $name $master"
+  } elseif {[dict get $masters $name] ne $master} {
+    lappend resized $inst
+    lappend changes "resized $name [dict get $masters $name] -> $master"
+  }
+}
+set removed 0
+dict for {name master} $masters {
+  if {![dict exists $present $name]} {
+    incr removed
+    lappend changes "removed $name $master"
+  }
+}
+write_report $reports/${mode}_changes.txt [join $changes \n]
+if {![llength $added] && ![llength $resized] && !$removed} {
+  lappend summary "the repairs changed nothing, the violations above remain, $source written unchanged as 11_eco"
+  write_report $reports/${mode}_summary.txt [join $summary \n]
+  puts "the repairs changed nothing"
+  keep_input
+  exit
+}
+
+# legalization of the changed cells
+# Every other placed cell is locked, so that only new and resized cells move.
+set moving {}
+foreach inst [concat $added $resized] {
+  dict set moving [$inst getName] 1
+}
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $moving [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# decaps back, as in detail_route.tcl
+filler_placement -prefix DECAP_ [concat $decap_masters $filler_masters]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $filler_masters} { odb::dbInst_destroy $inst }
+}
+check_placement -verbose
+global_connect
+require_supplies
+
+# wires of the changed nets
+# A net loses its wire when its pins changed or one of its cells was resized
+# or moved. Every other wire stays as routed.
+set dirty {}
+dict for {name pins} [net_terminals] {
+  if {![dict exists $terminals $name] || [dict get $terminals $name] ne $pins} { dict set dirty $name 1 }
+}
+foreach inst [concat $added $resized] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set dirty [$net getName] 1 }
+  }
+}
+foreach name [dict keys $dirty] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental -congestion_report_file $reports/${mode}_congestion.rpt
+
+# incremental detailed route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+file delete $reports/${mode}_drc.rpt
+detailed_route -output_drc $reports/${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1
+set violations 0
+if {[file exists $reports/${mode}_drc.rpt]} {
+  set channel [open $reports/${mode}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+set antennas [check_antennas -report_file $reports/${mode}_antennas.txt]
+if {$violations || $antennas} { error "ECO routing is not clean: $violations router and $antennas antenna violations" }
+if {![design_is_routed]} { error "some nets are not routed after the ECO" }
+write_checkpoint 11_eco
+
+# parasitics of the result, for the next session and the figures after
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/11_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/11_eco.spef
+}
+set after [census $reports/${mode}_violators_after.txt]
+set lines [list "after the ECO" {*}[census_lines $after] \
+  "cells added [llength $added], resized [llength $resized], removed $removed, nets rerouted [dict size $dirty]" \
+  "router violations: $violations" "antenna violations: $antennas"]
+foreach corner {slow fast} {
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${mode}_setup_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${mode}_hold_$corner.txt
+}
+write_report $reports/${mode}_summary.txt [join [concat $summary $lines] \n]
+puts [join $lines \n]
