@@ -15,8 +15,14 @@ set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 set_wire_parasitics
+# At placement the clock wires are estimated on M5, as the tree builder
+# does. The platform's own clock estimate (51 ohm/um) spread 7,185 arrivals
+# by 14 ps (one sigma) against global route, the M5 estimate by 4 ps.
 switch $parasitics {
-  placement { estimate_parasitics -placement }
+  placement {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
   global_route { estimate_parasitics -global_routing }
   spef { read_spef $build_dir/final/$design_top.spef }
   default { error "unknown parasitics $parasitics" }
@@ -126,6 +132,36 @@ foreach inst [$block getInsts] {
   if {[string match hold* $name]} { incr hold_buffers }
 }
 lappend lines "clock tree buffers: $clock_cells, hold buffers: $hold_buffers, instances: [llength [$block getInsts]]"
+
+# hold buffers by the pins that they serve
+# Each chain of hold buffers is followed to the pins that it ends on: a
+# flop's scan input (SI), its data input (D), a macro input or another pin.
+set served {}
+foreach inst [$block getInsts] {
+  if {![string match hold* [$inst getName]]} continue
+  set nets [list [[$inst findITerm Y] getNet]]
+  set kind ""
+  while {[llength $nets] && $kind eq ""} {
+    set nets [lassign $nets net]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set cell [$load getInst]
+      if {[string match hold* [$cell getName]]} {
+        lappend nets [[$cell findITerm Y] getNet]
+      } elseif {[[$cell getMaster] isBlock]} {
+        set kind "macro input"
+      } elseif {[[$load getMTerm] getName] in {SI D}} {
+        set kind "[[$load getMTerm] getName] pin"
+      } else {
+        set kind "gate input"
+      }
+      if {$kind ne ""} break
+    }
+  }
+  if {$kind eq ""} { set kind "no load" }
+  dict incr served $kind
+}
+lappend lines "hold buffers by the pins they serve: [join [lmap {kind count} [lsort -stride 2 -integer -index 1 -decreasing $served] {string cat $kind " " $count}] {, }]"
 
 write_report $reports/${checkpoint}_$corner.txt [join $lines \n]
 puts [join $lines \n]

@@ -127,18 +127,44 @@ foreach inst [$block getInsts] {
 }
 puts "registers moved off trunk nets: $trunk_sinks"
 
-# long leaves
-# Where the legalizer has pushed a leaf buffer away from its sinks (down a
-# bank channel, say), the leaf's wire breaks the clock pin slew limit. Such
-# a leaf gets a second buffer at its sinks' centre.
+# long wires behind clock gates
+# A gate (ICGx1) that the tree builder left far from its subtree's first
+# buffer drives that wire itself, with 90 to 120 ps of slew at SS. Such a
+# gate gets a strong buffer beside it.
 set ::clock_tree_built 1
 read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set leaf_slew_limit 50.0
+set leaf_slew_limit 40.0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  set loads {}
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lappend loads $name
+    set worst [expr {max($worst, [get_property [get_pins $name] slew_max_rise])}]
+  }
+  if {$worst <= $leaf_slew_limit} continue
+  lassign [[$inst findITerm GCLK] getAvgXY] found x y
+  insert_buffer -buffer_cell $clock_buffer -net [$net getName] -load_pins $loads \
+    -location [list [microns $x] [microns $y]] -buffer_name clkbuf_gate_[incr gate_buffers] -net_name clknet_gate_$gate_buffers
+  [[sta::sta_to_db_pin [get_pins [lindex $loads 0]]] getNet] setSigType CLOCK
+}
+puts "clock gates given an output buffer: $gate_buffers"
+
+# long leaves
+# Where the legalizer has pushed a leaf buffer away from its sinks (down a
+# bank channel, say), the leaf's wire breaks the clock pin slew limit. Such
+# a leaf gets a second buffer at its sinks' centre. Clock gates' inputs
+# count as sinks here.
+estimate_parasitics -placement
 set long_leaves 0
 set drivers {}
-foreach pin [get_pins -of_objects [get_cells -filter "ref_name !~ ICG*" [all_registers -cells]] -filter "is_clock"] {
+foreach pin [get_pins -of_objects [all_registers -cells] -filter "is_clock"] {
   if {[get_property $pin slew_max_rise] <= $leaf_slew_limit} continue
   set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
   if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] $driver }
@@ -180,7 +206,7 @@ set_propagated_clock [all_clocks]
 set delay_buffer BUFx2_ASAP7_75t_$flavour
 set delay_estimate 25.0
 set balance_tolerance 10.0
-set target_percentile 0.8
+set target_percentile 0.95
 set macro_lead 20.0
 
 # Port registers, which a port reaches through logic alone or which reach a
@@ -292,7 +318,7 @@ for {set round 1} {$round <= 5} {incr round} {
   if {!$changed} break
   detailed_placement
 }
-lappend balance_lines "registers moved off trunk nets: $trunk_sinks, long leaves given a second buffer: $long_leaves, delay buffers added: $inserted"
+lappend balance_lines "registers moved off trunk nets: $trunk_sinks, clock gates given an output buffer: $gate_buffers, long leaves given a second buffer: $long_leaves, delay buffers added: $inserted"
 puts [join $balance_lines \n]
 
 # constraints again, with the tree

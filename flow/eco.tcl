@@ -101,10 +101,17 @@ if {![failing $before]} {
 }
 
 # decaps out
-# They fill most of the free sites, so they come out for the repairs and
-# go back once the new and resized cells are legal.
+# They fill most of the free sites, so they come out for the repairs. Once
+# the new and resized cells are legal, each goes back to its old place
+# unless a cell now stands there: a decap field laid anew would change the
+# neighbours of routed pins all over the block.
+set decaps {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $decap_masters} { odb::dbInst_destroy $inst }
+  set master [$inst getMaster]
+  if {[$master getName] ni $decap_masters} continue
+  lassign [$inst getLocation] x y
+  lappend decaps [list [$inst getName] $master $x $y [$inst getOrient]]
+  odb::dbInst_destroy $inst
 }
 set masters {}
 foreach inst [$block getInsts] {
@@ -173,11 +180,32 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# decaps back, as in detail_route.tcl
-filler_placement -prefix DECAP_ [concat $decap_masters $filler_masters]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $filler_masters} { odb::dbInst_destroy $inst }
+# decaps back
+# Cells that moved are binned by row, and a decap that overlaps one stays out.
+set taken {}
+foreach inst [concat $added $resized] {
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
 }
+set restored 0
+set dropped 0
+foreach decap $decaps {
+  lassign $decap name master x y orient
+  set overlap 0
+  if {[dict exists $taken $y]} {
+    set x1 [expr {$x + [$master getWidth]}]
+    foreach span [dict get $taken $y] {
+      if {[lindex $span 0] < $x1 && [lindex $span 1] > $x} { set overlap 1; break }
+    }
+  }
+  if {$overlap} { incr dropped; continue }
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr restored
+}
+lappend summary "decaps restored $restored, left out under moved cells $dropped"
 check_placement -verbose
 global_connect
 require_supplies
@@ -204,7 +232,25 @@ global_route -end_incremental -congestion_report_file $reports/${mode}_congestio
 # incremental detailed route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file delete $reports/${mode}_drc.rpt
-detailed_route -output_drc $reports/${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1
+# The router can stop on a pin without an access point on a net that the
+# ECO did not touch (DRT-1231). That net loses its wire too, and the
+# routing starts again.
+for {set attempt 1} {1} {incr attempt} {
+  set route_log $reports/${mode}_route_$attempt.log
+  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1}} message]} break
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} { error $message }
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL"} { error $message }
+  set iterm [$inst findITerm [file tail $pin]]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
+  puts "DRT-1231 on $pin, its net [[$iterm getNet] getName] rerouted"
+  lappend summary "router stopped on $pin without an access point, its net rerouted"
+  set wire [[$iterm getNet] getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 set violations 0
 if {[file exists $reports/${mode}_drc.rpt]} {
   set channel [open $reports/${mode}_drc.rpt]

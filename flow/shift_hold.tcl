@@ -13,6 +13,7 @@ set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]
 set_wire_parasitics
+set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 set reports $build_dir/reports/shift_hold
@@ -29,13 +30,14 @@ set summary [list "# Written by flow/shift_hold.tcl from $build_dir/8_cts.odb, s
 lappend summary [hold_summary "before repair"]
 set before [llength [[ord::get_db_block] getInsts]]
 
-# Legalizing the new buffers moves them, so a second pass mends what that
+# Legalizing the new buffers moves them, so further passes mend what that
 # opens again.
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
-detailed_placement
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
-detailed_placement
+for {set pass 1} {$pass <= 4} {incr pass} {
+  if {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min]) >= 0} break
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbose
+  detailed_placement
+  estimate_parasitics -placement
+}
 check_placement -verbose
 global_connect
 require_supplies
