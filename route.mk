@@ -7,6 +7,7 @@ PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 FINAL = $(FLOW_BUILD)/final
 VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = SS TT FF
+VIEW_MODES = func shift
 
 .PHONY: cts route eco final gds views clock-report
 
@@ -41,12 +42,16 @@ $(FINAL)/binner.gds: $(STAMPS)/gds.md5 $(FINAL)/binner.def
 	$(KLAYOUT) -zz -r flow/gds.py -rd platform_dir=$(PLATFORM_DIR) -rd tech_dir=$(FLOW_BUILD)/tech \
 	  -rd def_file=$(FINAL)/binner.def -rd out_file=$@ > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
 
-# hand-off views, one corner a session
-$(eval $(call stamp,views,flow/views.tcl $(COMMON) $(CONSTRAINTS) $(FINAL)/binner.odb $(FINAL)/binner.spef,))
+# hand-off views: the stand-alone SDC and Liberty one corner a session, the
+# abstract LEF at SS, then the netlist, parasitics and technology set-up
+$(eval $(call stamp,views,flow/views.tcl flow/handoff_sdc.tcl $(COMMON) $(CONSTRAINTS) $(FINAL)/binner.odb $(FINAL)/binner.spef $(FLOW_BUILD)/tech/layers.txt,VIEW_CORNERS=$(VIEW_CORNERS) VIEW_MODES=$(VIEW_MODES)))
 $(VIEWS)/binner.lef: $(STAMPS)/views.md5
 	@mkdir -p $(LOGS)
+	rm -rf $(VIEWS)
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),MODE=$(mode) CORNER=$(corner) $(OPENROAD) flow/handoff_sdc.tcl > $(LOGS)/handoff_sdc_$(mode)_$(corner).log 2>&1 || { tail -20 $(LOGS)/handoff_sdc_$(mode)_$(corner).log; exit 1; };))
 	$(foreach corner,$(VIEW_CORNERS),CORNER=$(corner) $(OPENROAD) flow/views.tcl > $(LOGS)/views_$(corner).log 2>&1 || { tail -20 $(LOGS)/views_$(corner).log; exit 1; };)
-	cp $(FINAL)/binner.v $(FINAL)/binner.spef $(FINAL)/binner.sdc $(VIEWS)/
+	cp $(FINAL)/binner.v $(FINAL)/binner.spef $(VIEWS)/
+	cp $(FLOW_BUILD)/tech/tech.lef $(FLOW_BUILD)/tech/rc.tcl $(FLOW_BUILD)/tech/tracks.tcl $(VIEWS)/
 
 # the project's clock report: skew and insertion delay at SS, slew at TT
 # clock_report NAME, DATABASE, PARASITICS

@@ -2,24 +2,29 @@ Own sign-off checks
 ===================
 
 The sign-off command does not trace scan chains, does not run a four-state
-simulation and does not measure every target of the specification. Four make
-targets cover the rest. Each prints one PASS or FAIL line with its figure
-and exits non-zero on a miss. A missing database, log or tool, an unparsed
-line, a crash or a time-out is a failure, never a pass. The checks read the
-flow's databases and the testbench logs as they stand and never start the
-flow or the testbench themselves.
+simulation, does not measure every target of the specification and does not
+judge the hand-off views. Seven make targets cover the rest. Each prints one
+PASS or FAIL line with its figure and exits non-zero on a miss. A missing
+database, log or tool, an unparsed line, a crash or a time-out is a failure,
+never a pass. The checks read the flow's databases, the views and the
+testbench logs as they stand and never start the flow or the testbench
+themselves.
 
-===================  =============================================================
-Command              Inputs
-===================  =============================================================
-``make scan-sim``    ``CHECK_ODB``, by default the placed database
-``make four-state``  the RTL in the order of ``design.json``
-``make targets``     ``CHECK_ODB``, the limits file and the logs of
-                     ``make bench-local``
-``make outline``     ``OUTLINE_ODB``, the placed database
-===================  =============================================================
+=======================  =========================================================
+Command                  Inputs
+=======================  =========================================================
+``make scan-sim``        ``CHECK_ODB``, by default the placed database
+``make four-state``      the RTL in the order of ``design.json``
+``make targets``         ``CHECK_ODB``, the limits file and the logs of
+                         ``make bench-local``
+``make outline``         ``OUTLINE_ODB``, the placed database
+``make view-lef``        the views in ``VIEW_DIR`` and the final DEF
+``make view-liberty``    the views and the final database with its SPEF
+``make view-sdc``        the views and the final database with its SPEF
+=======================  =========================================================
 
-Outputs go to ``build/checks/``. ``make checks`` runs the first three.
+Outputs go to ``build/checks/``. ``make checks`` runs all of them but
+``make outline``.
 
 Scan shift simulation
 ---------------------
@@ -132,6 +137,74 @@ written as ``build/checks/outline/outline.tcl`` (``core_width``,
 targets. The script does not change the flow's settings, and it does not
 check that the macro floorplan fits the new core.
 
+Abstract LEF
+------------
+
+``make view-lef`` reads the technology LEF, the kit's cell and SRAM LEFs,
+the abstract LEF of the views and the final DEF into one OpenROAD session.
+The view's macro must have the die's size, with its origin at the die's
+lower-left corner, and the DEF's signal pins with the same directions.
+Every pin's shapes, taken in the die's frame, must equal the DEF's on the
+same layers and the same die edge. Each supply pin must hold exactly its
+net's M7 straps in the DEF and no shape on a lower layer, since the chip's
+grid lands on M7, and every routing layer from M1 to M7 must carry an
+obstruction.
+
+Liberty views
+-------------
+
+``make view-liberty`` runs two sessions at each of SS, TT and FF. The first
+times the final database with its SPEF under the stand-alone SDC of the
+functional mode at that corner, set up as the sign-off command sets it up:
+propagated clocks, on-chip variation, and recovery, removal and clock
+gating checks. The second reads the Liberty view of the same corner into
+OpenSTA as the only cell of a wrapper with the block's ports and times it
+under the same SDC. Commands that name only inner pins or cells (the
+crossings' exceptions) are left out there, since the wrapper has none.
+
+Both sessions leave out the SDC's driving cells and give every input, the
+clock pins included, the slew that its driver gives on the routed design, as
+``flow/handoff_sdc.tcl`` measured it and as the views were written. The
+comparison thus covers the block from its pins inward, and the chip's own
+driver at each input lies outside it, to be added at the top as the
+integration notes say.
+
+==========  =========================================  ====================================
+Interface   Sampled inputs                             Sampled outputs
+==========  =========================================  ====================================
+vertex      ``vtx_tvalid``, ``vtx_tlast``,             ``vtx_tready``
+            ``vtx_tdata[0]``, ``vtx_tdata[42]``
+list        ``lw_ready``                               ``lw_valid``, ``lw_data[0]``,
+                                                       ``lw_data[255]``, ``lw_keep[3]``
+register    ``cfg_req``, ``cfg_we``, ``cfg_addr[0]``,  ``cfg_ack``, ``cfg_rdata[0]``,
+            ``cfg_wdata[31]``                          ``cfg_rdata[31]``
+==========  =========================================  ====================================
+
+For each interface, the setup and hold slack of the paths from the sampled
+inputs and the setup slack of the paths to the sampled outputs must agree
+within 5 ps. Both sides are compared without derates, because
+``write_timing_model`` sets the derates aside and the view holds nominal
+arcs. Two differences are reported and not judged. The first is the hold
+slack at the outputs: OpenSTA writes one clock-to-output delay per arc, the
+late one, so hold against the view's outputs reads too much slack at the
+top. The second is the difference with the 5% derate on both sides, which
+the view does not carry. Both are printed at every corner for the
+integration notes.
+
+Hand-off SDC
+------------
+
+``make view-sdc`` runs two OpenROAD sessions for each mode at SS, TT and FF.
+The first times the final database with its SPEF under the project's
+constraints, read as the flow reads them. The second reads the netlist,
+SPEF and SDC of the views with the kit's LEF and Liberty and no script of
+the project. It fails when the SDC holds a ``source`` command, names an
+object that does not exist or leaves an endpoint unconstrained (in the
+functional mode the scan ports aside, as in the flow's own check). It also
+fails when the worst setup or hold slack of the whole design, of the paths
+from the data inputs or of the paths to the outputs differs from the first
+session's by more than 2 ps.
+
 Self-test
 ---------
 
@@ -155,6 +228,13 @@ chains, a 70% utilization target,
 bench figures of 21 and 850
 the database before scan                outline refuses a netlist before
                                         scan
+``vtx_tvalid`` mirrored onto the east   a pin on another side
+edge of the abstract LEF
+the FF Liberty view in place of the     interfaces differ by more than
+SS one                                  5 ps
+the SS hand-off SDC with every minimum  hold slack differs from the
+input delay at 0, leaving out the       project's constraints
+clock arrival
 ======================================  ====================================
 
 Bump feed points

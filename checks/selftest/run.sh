@@ -77,6 +77,47 @@ done
 expect_failure "outline, netlist before scan" "is not after scan" $work/outline.log \
   env CHECK_ODB=$flow/2_floorplan.odb CHECK_WORK=$work/outline UTILIZATION=$UTILIZATION $openroad checks/outline.tcl
 
+# hand-off views: run-time copies with one fault each
+views=${VIEW_DIR:-$flow/views}
+view_env="FLOW_BUILD=$flow THREADS=$threads TECH_DIR=$flow/tech"
+mkdir -p $work/views
+for file in binner.v binner.spef binner_func_SS.sdc binner_SS.lib binner_FF.lib; do
+  ln -sf $(realpath $views/$file) $work/views/$file
+done
+
+# LEF with vtx_tvalid mirrored onto the east edge
+awk '/^  SIZE / { width = $2 }
+  /^  PIN vtx_tvalid$/ { inside = 1 }
+  inside && $1 == "RECT" { x0 = $2; x1 = $4; $2 = width - x1; $4 = width - x0; $0 = "        " $0 }
+  /^  END vtx_tvalid$/ { inside = 0 }
+  { print }' $views/binner.lef > $work/views/binner_mirrored.lef
+expect_failure "view-lef, vtx_tvalid on the east edge" "pins on another side 1 (vtx_tvalid" $work/view_lef.log \
+  env TECH_DIR=$flow/tech VIEW_LEF=$work/views/binner_mirrored.lef CHECK_DEF=${VIEW_DEF:-$flow/final/binner.def} \
+  TOP_LAYER=$VIEW_TOP_LAYER $openroad checks/view_lef.tcl
+
+# the FF view in place of the SS one, as when several corners share a session
+ln -sf $(realpath $views/binner_FF.lib) $work/views/binner_SS.lib
+liberty_env="$view_env VIEW_DIR=$work/views CHECK_WORK=$work/view_liberty SLEW_DIR=$flow/reports/views PORT_TOLERANCE=$PORT_TOLERANCE CORNER=SS"
+if env $liberty_env ROLE=flat $openroad checks/view_liberty.tcl > $work/view_liberty_flat.log 2>&1; then
+  expect_failure "view-liberty, the FF view as the SS one" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty.log \
+    env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
+else
+  echo "FAIL view-liberty: the flat session did not run, see $work/view_liberty_flat.log"
+  failures=$((failures + 1))
+fi
+
+# hand-off SDC whose minimum input delays leave out the clock arrival
+rm -f $work/views/binner_func_SS.sdc
+sed -E 's/^(set_input_delay -clock \S+ -min) \S+/\1 0/' $views/binner_func_SS.sdc > $work/views/binner_func_SS.sdc
+sdc_env="$view_env VIEW_DIR=$work/views CHECK_WORK=$work/view_sdc SLACK_TOLERANCE=$SLACK_TOLERANCE MODE=func CORNER=SS"
+if env $sdc_env ROLE=project $openroad checks/view_sdc.tcl > $work/view_sdc_project.log 2>&1; then
+  expect_failure "view-sdc, input hold delays without the clock arrival" "^FAIL   func/SS/hold" $work/view_sdc.log \
+    env $sdc_env ROLE=handoff $openroad checks/view_sdc.tcl
+else
+  echo "FAIL view-sdc: the project session did not run, see $work/view_sdc_project.log"
+  failures=$((failures + 1))
+fi
+
 if [ $failures -ne 0 ]; then
   echo "FAIL checks-selftest: $failures cases"
   exit 1

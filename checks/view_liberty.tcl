@@ -1,0 +1,233 @@
+# Liberty view against the flat routed design at one corner (ROLE flat or model)
+set role $::env(ROLE)
+set corner $::env(CORNER)
+set work $::env(CHECK_WORK)
+set tech_dir $::env(TECH_DIR)
+set view_dir $::env(VIEW_DIR)
+set tolerance $::env(PORT_TOLERANCE)
+set sdc $view_dir/binner_func_$corner.sdc
+set slew_table $::env(SLEW_DIR)/input_slews_$corner.txt
+set figures $work/${corner}_flat.txt
+file mkdir $work
+
+# sample ports of each interface, inputs then outputs
+set samples {
+  vertex   {vtx_tvalid vtx_tlast vtx_tdata[0] vtx_tdata[42]}  {vtx_tready}
+  list     {lw_ready}                                         {lw_valid lw_data[0] lw_data[255] lw_keep[3]}
+  register {cfg_req cfg_we cfg_addr[0] cfg_wdata[31]}         {cfg_ack cfg_rdata[0] cfg_rdata[31]}
+}
+
+proc fail {text} {
+  global corner
+  puts "FAIL view-liberty: $corner: $text"
+  exit 1
+}
+
+proc read_text {path} {
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+proc write_text {path text} {
+  set channel [open $path w]
+  puts $channel $text
+  close $channel
+}
+
+# worst slack of the paths from an input or to an output, in ps
+proc port_slack {port direction side} {
+  set option [expr {$direction eq "input" ? "-from" : "-to"}]
+  set slacks {}
+  foreach path [find_timing_paths $option [get_ports $port] -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    lappend slacks [get_property $path slack]
+  }
+  if {![llength $slacks]} { return "" }
+  return [format %.2f [tcl::mathfunc::min {*}$slacks]]
+}
+
+# {interface port item} slack, for setup (max) and hold (min)
+proc sample_slacks {} {
+  global samples
+  set found {}
+  foreach {interface inputs outputs} $samples {
+    foreach direction {input output} ports [list $inputs $outputs] {
+      foreach port $ports {
+        foreach {item side} {setup max hold min} {
+          dict set found [list $interface $port $direction $item] [port_slack $port $direction $side]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# timing as sign-off sets it up
+proc time_design {} {
+  set_propagated_clock [all_clocks]
+  sta::set_analysis_type_cmd on_chip_variation
+  sta::set_recovery_removal_checks_enabled 1
+  sta::set_gated_clk_checks_enabled 1
+}
+
+foreach path [list $sdc $slew_table $view_dir/binner.v $view_dir/binner_$corner.lib] {
+  if {![file readable $path]} { fail "cannot read $path" }
+}
+
+# The views were written with each input's measured slew in place of the
+# SDC's driving cell, so both sides drop set_driving_cell and take the same
+# slews. The driver at the top is the user's and outside the comparison.
+set slews {}
+foreach line [split [string trim [read_text $slew_table]] \n] {
+  if {[string match #* $line]} continue
+  if {[llength $line] != 5 || [lsearch -not -regexp [lrange $line 1 end] {^[0-9.]+$}] >= 0} {
+    fail "$slew_table: cannot read: $line"
+  }
+  dict set slews [lindex $line 0] [lrange $line 1 end]
+}
+proc set_driving_cell {args} {}
+
+proc set_measured_slews {} {
+  global slews slew_table
+  if {[llength [all_inputs]] != [dict size $slews]} {
+    fail "$slew_table holds [dict size $slews] inputs, the design [llength [all_inputs]]"
+  }
+  foreach port [all_inputs] {
+    set name [get_full_name $port]
+    if {![dict exists $slews $name]} { fail "$slew_table holds no slew for $name" }
+    lassign [dict get $slews $name] max_rise max_fall min_rise min_fall
+    set_input_transition -rise -max $max_rise $port
+    set_input_transition -fall -max $max_fall $port
+    set_input_transition -rise -min $min_rise $port
+    set_input_transition -fall -min $min_fall $port
+  }
+}
+
+# flat design with its SPEF, figures kept for the model session
+if {$role eq "flat"} {
+  source [file join [file dirname [info script]] .. flow common.tcl]
+  set spef $build_dir/final/$design_top.spef
+  if {![file readable $spef]} { fail "cannot read $spef" }
+  file delete $figures
+  read_libraries $corner
+  read_checkpoint final/$design_top
+  read_spef $spef
+  if {[catch { read_sdc $sdc } message]} { fail "$sdc: $message" }
+  set_measured_slews
+  time_design
+  read_spef $spef
+  set lines {}
+  dict for {key slack} [sample_slacks] { lappend lines [list derated {*}$key $slack] }
+  unset_timing_derate
+  dict for {key slack} [sample_slacks] { lappend lines [list nominal {*}$key $slack] }
+  write_text $figures [join $lines \n]
+  puts "REPORT flat $corner: [llength $lines] figures in $figures"
+  exit 0
+}
+
+# one instance of the view in a wrapper with the same ports
+if {![file readable $figures]} { fail "cannot read $figures" }
+set declarations {}
+foreach line [split [read_text $view_dir/binner.v] \n] {
+  if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([\w\\\[\]]+)\s*;} $line -> direction range name]} {
+    lappend declarations [list $direction [string trim $range] $name]
+  } elseif {[llength $declarations] && [regexp {^\s*\w+\s+\S+\s*\(} $line]} {
+    break
+  }
+}
+if {![llength $declarations]} { fail "no port declarations in $view_dir/binner.v" }
+set wrapper $work/binner_wrapper_$corner.v
+set names [lmap declaration $declarations { lindex $declaration 2 }]
+set text [list "module binner_wrapper ([join $names {, }]);"]
+foreach declaration $declarations {
+  lassign $declaration direction range name
+  lappend text "  $direction $range $name;"
+}
+lappend text "  binner u_binner ([join [lmap name $names { format ".%s(%s)" $name $name }] {, }]);" "endmodule"
+write_text $wrapper [join $text \n]
+
+foreach path [lsort [glob $tech_dir/lib/$corner/*.lib $tech_dir/lib/macro/*.lib]] { read_liberty $path }
+read_liberty $view_dir/binner_$corner.lib
+read_verilog $wrapper
+link_design binner_wrapper
+
+# The wrapper has no inner pins or cells. Commands that name only those are
+# left out, and every constraint on ports, clocks and the whole design stays.
+foreach command {get_pins get_cells all_registers} {
+  rename $command ${command}_kept
+  proc $command {args} { return {} }
+}
+foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path set_case_analysis} {
+  rename $command ${command}_kept
+  proc $command {args} [format {
+    foreach flag {-from -to -through} {
+      set index [lsearch -exact $args $flag]
+      if {$index >= 0 && ![llength [lindex $args [expr {$index + 1}]]]} return
+    }
+    if {![llength [lindex $args end]]} return
+    uplevel 1 [linsert $args 0 %s_kept]
+  } $command]
+}
+if {[catch { read_sdc $sdc } message]} { fail "$sdc on the wrapper: $message" }
+set_measured_slews
+time_design
+
+# worst difference of view against flat over the figures that match
+proc worst_difference {model flat derate interface items} {
+  set worst 0.0
+  set where ""
+  set missing {}
+  dict for {key slack} $model {
+    lassign $key key_interface port direction item
+    if {$key_interface ne $interface || "$direction $item" ni $items} continue
+    set reference [dict get $flat [list $derate {*}$key]]
+    if {$slack eq "" || $reference eq ""} {
+      if {$slack ne $reference} { lappend missing "$port $item" }
+      continue
+    }
+    set difference [expr {$slack - $reference}]
+    if {abs($difference) >= abs($worst)} {
+      set worst $difference
+      set where [format "%s %s %s: view %.2f ps, flat %.2f ps" $port $direction $item $slack $reference]
+    }
+  }
+  return [list $worst $where $missing]
+}
+
+# The view holds nominal arcs and one clock-to-output delay, the late one,
+# for both edges of the check. Judged: input setup and hold and the output
+# delay without derates. Reported: the output's early delay, and what the
+# 5% derate adds on the flat design that the view does not carry.
+set flat {}
+foreach line [split [string trim [read_text $figures]] \n] {
+  dict set flat [lrange $line 0 end-1] [lindex $line end]
+}
+set results {}
+set lines {}
+set derated [sample_slacks]
+unset_timing_derate
+set nominal [sample_slacks]
+foreach {derate model} [list derated $derated nominal $nominal] {
+  dict for {key slack} $model { lappend lines [list $derate {*}$key $slack [dict get $flat [list $derate {*}$key]]] }
+}
+foreach {interface inputs outputs} $samples {
+  lassign [worst_difference $nominal $flat nominal $interface {{input setup} {input hold} {output setup}}] worst where missing
+  set verdict [expr {abs($worst) <= $tolerance && ![llength $missing] ? "PASS" : "FAIL"}]
+  lappend results $verdict
+  puts [format "%-6s %-17s worst difference %+.2f ps, at most %s (%s)%s" $verdict $corner/$interface $worst $tolerance $where \
+    [expr {[llength $missing] ? ", timed on one side only: [lrange $missing 0 3]" : ""}]]
+  lassign [worst_difference $nominal $flat nominal $interface {{output hold}}] worst where
+  puts [format "REPORT %-17s output hold through the view's late clock-to-output %+.2f ps (%s)" $corner/$interface $worst $where]
+  lassign [worst_difference $derated $flat derated $interface {{input setup} {input hold} {output setup}}] worst where
+  puts [format "REPORT %-17s with the 5%% derate on both sides %+.2f ps (%s)" $corner/$interface $worst $where]
+}
+
+write_text $work/${corner}_compared.txt [join $lines \n]
+
+set failed [llength [lsearch -all $results FAIL]]
+if {$failed} {
+  puts "FAIL view-liberty: $corner: $failed interfaces differ by more than $tolerance ps"
+  exit 1
+}
+puts "PASS view-liberty: $corner: every sampled port within $tolerance ps"
