@@ -26,5 +26,5 @@ ci: bench-signoff bench-random model-check flow-ci early
 # own scripts on the same database. Both run before the result is returned.
 signoff: gds views bench-local clock-report
 	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
-	$(MAKE) --no-print-directory checks CHECK_ODB=$(FINAL)/binner.odb; checks=$$?; \
+	$(MAKE) --no-print-directory checks CHECK_ODB=$(FINAL)/binner.odb CHECK_SPEF=$(FINAL)/binner.spef; checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]

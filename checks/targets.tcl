@@ -125,8 +125,25 @@ if {!$clock_tree} {
   read_libraries
   read_constraints func
   set_propagated_clock [all_clocks]
-  set_wire_parasitics
-  estimate_parasitics -placement
+
+  # A routed database is read with its SPEF. Before routing, clock wires
+  # are estimated on M5 as the tree builder does: the platform's figure of
+  # 51 ohm/um read 49 ps more skew than global route did (run cts-6).
+  set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+  if {$spef ne ""} {
+    if {![file readable $spef]} {
+      result FAIL parasitics "cannot read $spef"
+      puts "FAIL targets: no parasitics"
+      exit 1
+    }
+    read_spef $spef
+    set parasitics "SPEF"
+  } else {
+    set_wire_parasitics
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+    set parasitics "placement parasitics"
+  }
   foreach {interface inputs outputs} {
     vertex   {vtx_tvalid vtx_tdata* vtx_tlast} {vtx_tready}
     list     {lw_ready}                        {lw_valid lw_data* lw_keep*}
@@ -152,8 +169,8 @@ if {!$clock_tree} {
     set low [tcl::mathfunc::min {*}$arrivals]
     set high [tcl::mathfunc::max {*}$arrivals]
     set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
-    result REPORT port_clocks [format "%s: %d registers, insertion %.0f to %.0f ps (mean %.0f), skew %.0f ps, placement parasitics" \
-      $interface [llength $arrivals] $low $high $mean [expr {$high - $low}]]
+    result REPORT port_clocks [format "%s: %d registers, insertion %.0f to %.0f ps (mean %.0f), skew %.0f ps, %s" \
+      $interface [llength $arrivals] $low $high $mean [expr {$high - $low}] $parasitics]
   }
 }
 
@@ -168,8 +185,8 @@ if {$clock_tree} {
     result FAIL clock_skew "no clock pins on clk"
   } else {
     set skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
-    result [expr {$skew <= $clock_skew_limit ? "PASS" : "FAIL"}] clock_skew [format "clk over %d pins: %.1f ps at SS, limit %.0f ps, placement parasitics" \
-      [llength $arrivals] $skew $clock_skew_limit]
+    result [expr {$skew <= $clock_skew_limit ? "PASS" : "FAIL"}] clock_skew [format "clk over %d pins: %.1f ps at SS, limit %.0f ps, %s" \
+      [llength $arrivals] $skew $clock_skew_limit $parasitics]
   }
 } else {
   result FAIL clock_skew "no clock tree yet in $database"

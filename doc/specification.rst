@@ -377,6 +377,15 @@ pin's slew under the 60 ps limit at TT. We estimate clock wires on M5
 (``set_wire_rc -clock -layer M5``), which the tree mostly uses. A register
 that the builder leaves on a trunk net gets a buffer of its own.
 
+Two kinds of long clock wire are mended after the builder. A clock gate
+(ICGx1) that the builder left far from its subtree's first buffer drives
+that wire itself, with 90 to 120 ps of slew at SS, so a gate whose output
+slew is over 40 ps at SS gets a BUFx12f beside it. A leaf buffer that the
+legalizer pushed away from its sinks (down a bank channel, say) gets a
+second buffer at its sinks' centre when a sink's slew is over 40 ps at SS.
+The 40 ps is taken at SS against the 60 ps limit at TT, since the routed
+wires read up to 15 ps more slew than the placement estimate (run cts-6).
+
 The 19 macro clock pins are taken off the net before the tree is built,
 since the builder would otherwise give them a tree of their own, clocked
 well before their registers. Each macro is then hung on the net that clocks
@@ -387,7 +396,7 @@ register sees the gate and the gate's subtree (two or three buffers) where
 an ungated one sees only a leaf, so after the builder the registers' clock
 arrivals spread over about 190 ps at SS (run cts-2). We then balance the
 tree ourselves. The sinks are grouped by the cell that drives them, and each
-group whose latest sink is earlier than a target, the 80th percentile of the
+group whose latest sink is earlier than a target, the 95th percentile of the
 groups, gets BUFx2 delay cells (about 25 ps each at SS, driving a leaf
 buffer) ahead of its leaf buffer, or a buffer of its own behind the driver
 where that driver also clocks a gate or another buffer. Delay cells are
@@ -407,8 +416,11 @@ gate, the gate (about 40 ps), two or three subtree levels, and the wire, so
 about 400 to 450 ps at SS. The goal for the skew over all register and macro
 clock pins is 60 ps at SS: 10 ps of balancing tolerance around the target,
 up to 25 ps of rounding to whole delay cells, about 10 ps of wire skew within
-a leaf, and the macros' 20 ps lead. The groups later than the target keep
-the skew above that goal (see the README for the measured figure). The flow's
+a leaf, and the macros' 20 ps lead. The 5% of groups later than the target
+are left as they are, and they set the skew (see the README for the
+measured figure). A target at the 80th percentile left 72 ps of skew at
+placement, and one at the 98th needed 6,047 hold buffers in the functional
+repair against about 5,000 at the 95th (run cts-7). The flow's
 clock report (flow/clock_report.tcl) gives skew and insertion delay at SS
 and clock pin slew at TT after the tree, after global route and on the
 extracted final design.

@@ -229,6 +229,15 @@ foreach name [dict keys $dirty] {
 }
 global_route -end_incremental -congestion_report_file $reports/${mode}_congestion.rpt
 
+# clock routing rules off
+# Rerun on a routed database, the router applies the clock nets' double
+# spacing to the clock cells' own pins against the rails, and stops at
+# about 3,800 markers that no route can mend (run record-4). The clock
+# wires keep the spacing that they were routed with.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
+}
+
 # incremental detailed route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file delete $reports/${mode}_drc.rpt
@@ -237,7 +246,8 @@ file delete $reports/${mode}_drc.rpt
 # routing starts again.
 for {set attempt 1} {1} {incr attempt} {
   set route_log $reports/${mode}_route_$attempt.log
-  if {![catch {tee -file $route_log {detailed_route -output_drc $reports/${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1}} message]} break
+  set route [list detailed_route -output_drc $reports/${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+  if {![catch {tee -file $route_log $route} message]} break
   set channel [open $route_log]
   set text [read $channel]
   close $channel

@@ -1,0 +1,573 @@
+Binner integration notes
+========================
+
+The binner is one flat hard block, ``binner``, for the GPU's seven-metal
+ASAP7 stack. The stack has no layer above M7 and the block fills M1 to M7,
+so no chip wire passes over it, and the chip's supply reaches it at the
+bumps, which land on its M7 straps. The block has a 1.0 GHz core clock, a
+100 MHz register clock that is asynchronous to it, a reset for each, and a
+scan shift mode at 100 MHz. What is seen at the ports and registers is
+specified in the Binner interface document, and the reasons behind the sizes
+and margins quoted here are in the Binner specification.
+
+Every figure below comes from run record-4, which is ``make signoff`` run
+in a fresh clone of commit 22cfaad with an empty build folder. Record-4
+stopped in the timing ECO after detailed routing, when the router could not
+open its DRC report file (ODB-0269), so it wrote no final database, GDS,
+views or sign-off verdict. The figures therefore come from its placed and
+detail-routed databases, read in OpenROAD sessions of their own, and each
+table names the database. The pins and supply straps are the same in both,
+since the floorplan and the grid fix them. Rows that only the final
+database or the sign-off command can give are left empty.
+
+Outline
+-------
+
+Coordinates are in um from the die's lower-left corner.
+
+=====================  ======================================================
+Item                   Record-4
+=====================  ======================================================
+die                    293.76 x 146.88 um (43,148 um2), long side west to east
+core                   289.44 x 142.56 um, 2.16 um inside the die on every side
+utilization            52% at detailed placement (21,310 um2 of instances,
+                       macros included)
+macros                 16 fakeram_256x64 (16.72 x 42 um) and 3 fakeram_256x128
+                       (16.72 x 84 um)
+layers                 M1 to M7, signal pins on M4 and M5
+=====================  ======================================================
+
+The outline was fixed at RTL freeze from 53% utilization of the frozen
+netlist. The banks stand in two rows along the north and south edges, the
+input queue in the north-west corner and the output queue pair at the east
+end, and the logic fills the band between the rows. The abstract LEF blocks
+M1 to M7 over the whole die, so the chip routes around the block.
+
+Pins
+----
+
+``flow/floorplan.tcl`` finds the ports by name, puts each group on its edge
+and spreads it evenly over its span on the layer's track grid. Bits go in
+ascending order, so bit 0 of a bus is its southmost or westmost pin. Every
+pin is a 0.024 um wide rectangle reaching 0.2 um in from the die edge. West
+and east pins are on M4, north and south pins on M5. The tables give each
+pin's centre along its edge.
+
+The vertex stream is on the west edge, M4, from y 8.364 to 57.948, 131 pins
+at a pitch of 0.336 or 0.384 um:
+
+====================  ===  =====  ====================
+Port                  Dir  Pins   y (um)
+====================  ===  =====  ====================
+``vtx_tdata[127:0]``  in   128    8.364 to 56.844
+``vtx_tlast``         in   1      57.228
+``vtx_tready``        out  1      57.564
+``vtx_tvalid``        in   1      57.948
+====================  ===  =====  ====================
+
+The list writes are on the east edge, M4, from y 38.556 to 108.300, 262
+pins at a pitch of 0.240 or 0.288 um:
+
+==================  ===  =====  ====================
+Port                Dir  Pins   y (um)
+==================  ===  =====  ====================
+``lw_data[255:0]``  out  256    38.556 to 106.716
+``lw_keep[3:0]``    out  4      106.956 to 107.772
+``lw_ready``        in   1      108.060
+``lw_valid``        out  1      108.300
+==================  ===  =====  ====================
+
+The register port, with its clock and reset, is on the north edge, M5, from
+x 21.804 to 47.004, between the input queue and the first bank, 77 pins at
+a pitch of 0.288 or 0.336 um:
+
+====================  ===  =====  ====================
+Port                  Dir  Pins   x (um)
+====================  ===  =====  ====================
+``cfg_ack``           out  1      21.804
+``cfg_addr[7:0]``     in   8      22.140 to 24.492
+``cfg_clk``           in   1      24.828
+``cfg_rdata[31:0]``   out  32     25.116 to 35.388
+``cfg_req``           in   1      35.724
+``cfg_rst_n``         in   1      36.060
+``cfg_wdata[31:0]``   in   32     36.396 to 46.668
+``cfg_we``            in   1      47.004
+====================  ===  =====  ====================
+
+The core clock and its reset are on the north edge, M5, in the gap between
+the second and third bank pairs, straight above the middle of the logic:
+
+=========  ===  =====  ==========
+Port       Dir  Pins   x (um)
+=========  ===  =====  ==========
+``clk``    in   1      140.796
+``rst_n``  in   1      141.804
+=========  ===  =====  ==========
+
+The scan ports are on the south edge, M5, outside the south bank row.
+``scan_in[i]`` and ``scan_out[i]`` stand side by side, the chains in
+ascending order from west to east within each group:
+
+========================================  =======  =====  ===================
+Port                                      Dir      Pins   x (um)
+========================================  =======  =====  ===================
+``scan_en``                               in       1      4.812
+``scan_in[31:16]``, ``scan_out[31:16]``   in, out  32     6.108 to 46.524
+``scan_in[15:0]``, ``scan_out[15:0]``     in, out  32     245.292 to 286.908
+========================================  =======  =====  ===================
+
+Power
+-----
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. M1 and M2
+carry the cell rails, M5 straps run north to south over the whole core and
+join the macros' M4 supply bars, and M6 (east to west) and M7 (north to
+south) form the top mesh. ``flow/pdn.tcl`` draws it:
+
+======  ==========  ==========  ==========================================
+Layer   Direction   Width (um)  Pitch of each net (um)
+======  ==========  ==========  ==========================================
+M1, M2  rails       0.018       one rail on each cell row boundary
+M5      vertical    0.216       2.7
+M6      horizontal  0.544       7.2 over the middle band (y 44.18 to
+                                102.72), 3.6 over the bank rows
+M7      vertical    0.544       7.2, halved to 3.6 west of the bank rows
+                                (x below 49.4) and in the east strip (x
+                                above 282.6)
+======  ==========  ==========  ==========================================
+
+The chip's supply lands on the M7 straps, which the abstract LEF gives as
+the VDD and VSS pins. Each VSS strap runs 0.64 um west of its VDD strap,
+with 0.096 um between them. The VDD straps are centred at x = 4.8 + 3.6 k
+up to 48.0, then at x = 48.0 + 7.2 k up to 285.6, and the last one at
+289.2. The VDD straps run from y 4.528 to 141.872 and the VSS straps from
+y 3.888 to 141.232. Over the middle band the M6 and M7 straps take 18.4%
+and 18.3% of those layers' tracks, against the specification's 20%, which
+leaves room for the wide buses to cross.
+
+Bump feed points
+~~~~~~~~~~~~~~~~
+
+The chip's bumps stand on a 50 um array, VDD at x = 12.5 + 50 i and VSS at x
+= 37.5 + 50 i, both at y = 25 + 50 j. On this die that gives 18 VDD and 18
+VSS bumps (i from 0 to 5, j from 0 to 2). Each bump lands on a 16 x 16 um
+footprint centred on its point, and every M7 strap of its net that crosses
+the footprint is fed there, on the footprint's centre line. These points are
+the sources of the sign-off drop analysis. ``flow/bump_sources.tcl`` finds
+them on the grid and ``signoff/bump_sources.toml`` holds them. Run on
+record-4's grid, the script gives the committed file unchanged.
+
+=====  ==============================  ===================  ===========
+Net    Bump columns (x, um)            Straps under a bump  Feed points
+=====  ==============================  ===================  ===========
+VDD    12.5                            5                    15
+VDD    62.5, 112.5, 162.5              3                    27
+VDD    212.5, 262.5                    2                    12
+VSS    37.5                            5                    15
+VSS    87.5, 137.5, 187.5, 237.5,      2                    30
+       287.5
+=====  ==============================  ===================  ===========
+
+The block's drop holds for these feed points only. A bump array with
+another pitch or offset, or a landing that does not join every strap under
+its footprint, needs new sources (``make bump-sources``) and a new drop
+analysis.
+
+IR drop budget
+~~~~~~~~~~~~~~
+
+The specification allows a static drop of 3% of 0.7 V, 21 mV, on each rail,
+and the drops of the levels add. The specification shares the whole 21 mV
+out inside the block (14 mV in the M6 and M7 mesh, 4 mV in M5 and the vias,
+3 mV in the rails), with 3 mW for each 256x64 macro and 5 mW for each
+256x128 macro. The block's drop is measured from the feed points, so
+whatever it leaves of the 21 mV is what the chip may lose between its supply
+and the bump landings.
+
+==================================  ====  ==================  =================
+Analysis                            Rail  Block               Left for the chip
+==================================  ====  ==================  =================
+sign-off, routed block              VDD
+sign-off, routed block              VSS
+flow estimate, placed block         VDD   18.06 mV (2.58%)    2.94 mV
+flow estimate, placed block         VSS   20.00 mV (2.86%)    1.00 mV
+==================================  ====  ==================  =================
+
+The sign-off rows are the sign-off command's static drop at TT on record-4's
+routed block, with the block's power from the sustained workload on the
+final netlist. The estimate rows are the flow's own analysis
+(``flow/drop.tcl``, ``make drop``) on record-4's placed database, at TT with
+placement parasitics and the timer's default switching activity. Both count
+the specification's 3 and 5 mW for each macro (63 mW in all), and both feed
+the grid at the points above.
+
+=================================  ==========
+Power at TT, sign-off              Record-4
+=================================  ==========
+block, sustained workload
+=================================  ==========
+
+Clocks and resets
+-----------------
+
+=============  ========  ===========================================
+Clock          Period    Relation
+=============  ========  ===========================================
+``clk``        1.0 ns    core clock
+``cfg_clk``    10 ns     asynchronous to ``clk``, and never
+                         shorter than five ``clk`` periods
+=============  ========  ===========================================
+
+In scan shift both clocks run at 10 ns. Each clock has one tree from its
+pin. The register port's 80 registers are on ``cfg_clk`` and every other
+register and all 19 macros are on ``clk``. The macros' clock pins hang on
+the register tree, aimed 20 ps ahead of their registers.
+
+The chip's tree balances the block's clock pins against the insertion
+delays below. They come from the project's clock report
+(``flow/clock_report.tcl``) on record-4's detail-routed database with its
+extracted parasitics, over every register and macro clock pin, clock gates
+aside. The report gives late arrivals, with the constraints' 5% late
+derate.
+
+=============  ======  ======  ==========  ==========  ==========  ==========
+Clock          Corner  Pins    Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
+=============  ======  ======  ==========  ==========  ==========  ==========
+``clk``        SS      7,185   360.5       396.0       419.0       58.5
+``clk``        TT      7,185   266.8       293.1       310.9       44.1
+``cfg_clk``    SS      80      161.6       163.3       165.4       3.8
+``cfg_clk``    TT      80      116.5       117.7       119.1       2.6
+=============  ======  ======  ==========  ==========  ==========  ==========
+
+The same report places the 572 registers on ``clk`` port paths from 22.3 ps
+before to 0.9 ps after that mean at SS (14.2 ps before to 1.5 ps after at
+TT), and the 77 on ``cfg_clk`` port paths within 2.1 ps of theirs. The
+largest clock pin slew at TT is 40.8 ps on ``clk`` and 10.8 ps on
+``cfg_clk``, against the specification's 60 ps. The sign-off figures of the
+final database are:
+
+==============================================  ==========  ==========
+Figure (sign-off, final database)               Record-4    Limit
+==============================================  ==========  ==========
+largest clock pin slew at TT                                60 ps
+port register farthest from the mean arrival                50 ps
+==============================================  ==========  ==========
+
+The Liberty views give each clock pin a minimum and a maximum clock tree
+path of their own, which a timer or tree builder at the chip can take as
+the pin's insertion delay. The two clocks are never balanced
+against each other. Every crossing between them is bounded inside the block
+by a ``set_max_delay`` of one core period without a hold check, so the chip
+needs no timed path between them.
+
+Resets
+~~~~~~
+
+Both resets are active low and are synchronized inside the block. Each one
+takes effect, when asserted and when released, at a rising edge of its own
+clock, so that clock must run while the reset is low. A reset must be held
+low for at least four cycles of its clock. At power-on both are asserted
+together, and the interface document fixes no order for their release.
+After a core reset, software programs the registers and writes
+``CTRL.START``, and ``vtx_tready`` rises once the bins have been cleared,
+about 300 cycles later.
+
+===============  ===============  ============================================
+Reset            Clock            What it does alone
+===============  ===============  ============================================
+``rst_n``        ``clk``          Resets the whole core. Registers, counters
+                                  and status return to their reset values,
+                                  everything in flight is discarded and the
+                                  bins stay uninitialized until the next
+                                  ``START``. ``vtx_tready`` and ``lw_valid``
+                                  are low from the fourth ``clk`` edge after
+                                  ``rst_n`` falls. The register port keeps
+                                  running, and a request that the core has
+                                  not yet served waits and is served after
+                                  the reset.
+``cfg_rst_n``    ``cfg_clk``      Resets the register port only. ``cfg_ack``
+                                  is low and ``cfg_rdata`` is 0 from the
+                                  fourth ``cfg_clk`` edge until the next
+                                  acknowledge. A request cut by the reset is
+                                  abandoned, and its write may or may not
+                                  have taken effect. Binning goes on.
+===============  ===============  ============================================
+
+After either reset software writes the registers again, because it cannot
+tell at the port whether a request cut by the reset took effect. The Binner
+interface document gives the exact edges.
+
+Port budgets
+------------
+
+Each interface has a budget outside the block, set in the specification.
+The block's constraints count it from the mean clock arrival at the block's
+registers, not from the clock pin. An input delay of 450 ps says that the
+data reaches the pin 450 ps after the clock edge reaches an average register
+of the block, and an output delay of 450 ps leaves that much time from the
+pin to a register clocked at that same average time. A budget therefore
+holds at the chip only when the chip's registers on the far side of the
+interface are clocked at the block's mean register arrival, and this is
+what the chip's tree has to balance. The minimum delay is 0 on every port,
+so the block captures correctly input data that changes as early as the
+mean arrival, and its outputs change no earlier than that.
+
+==================  =============  ==========  ===========  =====================
+Interface           Clock          Input (ps)  Output (ps)  Ports
+==================  =============  ==========  ===========  =====================
+vertex stream       ``clk``        450         450          ``vtx_*``
+list writes         ``clk``        500         500          ``lw_*``
+register port       ``cfg_clk``    4,000       4,000        ``cfg_*`` but the
+                                                            clock and reset
+every port, shift   its own        4,000       4,000        all but the clocks,
+                                                            resets and
+                                                            ``scan_en``
+==================  =============  ==========  ===========  =====================
+
+The mean is taken over the registers' clock pins, macros and clock gates
+aside, each pin's arrival counted midway between its early and late
+arrival. The constraints take the register clock pin nearest that mean as
+their reference, with its late arrival for maximum delays and its early
+arrival for minimum delays. The hand-off SDC generator
+(``flow/handoff_sdc.tcl``) measures these on the routed database and writes
+them to ``clock_arrival.txt`` in the views folder. On record-4's
+detail-routed database, for the functional mode, in ps from the clock pin:
+
+=============  ======  ==========  ================  ================
+Clock          Corner  Mean        Reference, early  Reference, late
+=============  ======  ==========  ================  ================
+``clk``        SS      366.1       335.1             397.1
+``clk``        TT      271.8       250.2             293.4
+``clk``        FF      220.4       203.5             237.3
+``cfg_clk``    SS      149.5       135.6             163.5
+``cfg_clk``    TT      108.3       98.8              117.7
+``cfg_clk``    FF      86.2        79.0              93.3
+=============  ======  ==========  ================  ================
+
+At SS, for example, the vertex inputs' ``-max`` in the hand-off SDC is
+450 + 397.1 = 847.1 ps from the ``clk`` pin. The mean of the clock report
+above is higher, since it counts late arrivals only.
+
+The sign-off command holds every register on a port path within 50 ps (5%
+of the period) of the mean at every corner. The register farthest from it
+in record-4 is given with the clock figures above.
+
+Modes and constraints
+---------------------
+
+The block has two modes. In ``func`` both clocks run at their own periods
+and ``scan_en`` and the scan inputs are held at 0. In ``shift``, ``scan_en``
+is 1, both clocks run at 10 ns and every port has 4 ns in and out of its
+own clock. Both modes use 30 ps of setup and 10 ps of hold uncertainty and
+5% on-chip variation, and the SRAMs take a 10% derate. There is no capture
+mode of its own. A capture cycle runs with ``scan_en`` at 0 and is timed as
+the functional mode.
+
+The project's constraints are ``constraints/func.sdc`` and
+``constraints/shift.sdc``, which both read ``constraints/common.sdc``. They
+set the port budgets with ``at_mean_arrival``, a procedure that the sign-off
+command installs (``/opt/signoff/sdc.tcl``) and that finds the reference
+register in the database loaded in the session. They serve the block's own
+flow and sign-off, where that command is installed, and are not meant for
+the chip.
+
+The hand-off SDC stands alone. ``flow/handoff_sdc.tcl`` writes one file for
+each mode and corner, ``binner_func_SS.sdc`` to ``binner_shift_FF.sdc``.
+Each keeps the clocks, uncertainty, case analysis, derates, drivers, loads
+and crossing bounds of the project's constraints, propagates the clocks, and
+gives every port delay as a plain number counted from its clock port. An
+input's ``-max`` is its budget plus the reference register's late arrival,
+an output's ``-max`` is its budget minus that arrival, and the ``-min``
+delays are counted from the early arrival likewise. A file is read with the
+block's netlist and SPEF in a session of one corner, for a timing run of the
+block on its own or to check a chip-level budget against the block's.
+
+Scan
+----
+
+Scan is full scan with muxed scan flops, stitched after placement, so the
+order of the flops in a chain belongs to this layout and changes with any
+new placement. Each chain holds the flops of one clock. Record-4 has 32
+chains:
+
+=========  ===========  ======  =============
+Chains     Clock        Count   Flops a chain
+=========  ===========  ======  =============
+0 to 30    ``clk``      31      231 or 232
+31         ``cfg_clk``  1       80
+=========  ===========  ======  =============
+
+That is 7,246 flops. The longest chain has 232, which sets the shift length,
+against the specification's limit of 400. Chain ``i`` runs from
+``scan_in[i]`` to ``scan_out[i]``. ``scan_en`` is 1 while shifting, and it
+also holds every clock gate open through the gate's test enable. Shifting
+runs at 100 MHz on both clocks, with 4 ns in and out at the scan ports,
+counted like the functional budgets from the mean register arrival of the
+chain's clock.
+
+The kit's scan flops have only an inverted output, so a chain inverts once
+for each flop and each inverter on its path. ``make scan-sim``
+(``checks/scan_netlist.tcl`` and ``checks/scan_sim.tcl``) traces every
+chain in a database, writes each chain's clock, length and inversion to
+``build/checks/scan/chains.txt``, and shifts every chain in simulation.
+On record-4's detail-routed database chains 0, 10, 19, 27, 30 and 31 pass
+their data through unchanged and the other 26 invert it.
+
+======================================  =============================================
+Check                                   Record-4, detail-routed database
+======================================  =============================================
+chain structure                         PASS, 32 chains, 7,246 flops, longest 232
+shift simulation of every chain         PASS, 32 chains without a mismatch
+======================================  =============================================
+
+SRAMs
+-----
+
+The 19 macros are the kit's abstract fakeram macros. Each has a LEF with
+every signal pin on M4 along one long edge and M1 to M4 blocked, a Liberty
+view at the typical corner only, and no layout. In the GDS each macro is an
+empty cell named as its LEF. The kit's behavioural model ORs the new data
+into the old word and reads X while ``ce_in`` is low, so the project's
+simulations and the sign-off command use plain-write models
+(``tb/models``).
+
+==================  =====  ================  ===================================
+Macro               Count  Size (um)         Role
+==================  =====  ================  ===================================
+fakeram_256x64      16     16.72 x 42        bin state, one a bank
+fakeram_256x128     3      16.72 x 84        input queue, output queue A and B
+==================  =====  ================  ===================================
+
+The typical view is used at SS and FF too, with a 10% derate, so every
+figure that rests on the macros is an estimate. That covers the slack of
+every path into or out of a macro (the bank's read, forward and increment
+into the pending-write register is the tightest path of the block), the
+clock skew, which counts the macros' clock pins, and the power and IR drop,
+whose macro power is the specification's and not the model's.
+
+Production memories replace the fakeram macros inside the wrappers
+``rtl/sram_256x64.sv`` and ``rtl/sram_256x128.sv``, the only modules that
+instantiate them. Each memory needs a LEF, Liberty at SS, TT and FF, a
+layout and a simulation model. The flow then needs their names and sizes in
+``flow/settings.tcl`` (``macro_masters``, ``macro_width``, ``bank_height``,
+``queue_height``), their files in place of the kit's in ``flow/tech.tcl``,
+their layouts merged by ``flow/gds.py`` in place of the empty cells, and
+their models under ``[[macro]]`` in ``signoff/binner.toml``. The 10% derate
+in ``constraints/common.sdc`` goes once real corners exist, and the macro
+power in the limits follows the memories' data with the specification. The
+block is then rebuilt from the floorplan and signed off again. A memory of
+another size moves the rows, and one that does not fit the frozen outline
+changes the die and the pins.
+
+Using the Liberty views
+-----------------------
+
+The Liberty views model the block at its pins in the functional mode, one
+file a corner. They are written without the drivers that the constraints
+put on the inputs (BUFx4f_ASAP7_75t_R), because the timing model generator
+would otherwise count that driver into every arc from an input, the clock
+pins' arcs included. At the top level the user adds what the views leave
+out:
+
+* The chip's own driver and wire at each input, and its load at each
+  output. The block was closed with BUFx4f_ASAP7_75t_R on every input and
+  4 fF on every output.
+* The chip's clock, propagated to ``clk`` and ``cfg_clk``. The arcs begin
+  at the block's clock pins and leave out whatever drives them.
+* The scan ports, timed with the hand-off SDC of the shift mode on the
+  block's netlist and SPEF. The functional views give ``scan_en`` and the
+  scan inputs no arcs.
+
+Each view is read in a session with that corner alone, since with several
+corners loaded every view takes the slow corner's clock-to-output. Paths
+between registers inside the block are not in the views. The block's
+sign-off covers them.
+
+Views
+-----
+
+``make views`` runs the flow from the technology set-up to the GDS and
+writes the hand-off views into ``build/flow/views``:
+
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``binner.gds``                  layout, the fakeram macros as empty cells
+``binner.lef``                  abstract LEF, M1 to M7 blocked over the die,
+                                the M7 straps as supply pins
+``binner_SS.lib``,              Liberty timing models of the functional mode
+``binner_TT.lib``,
+``binner_FF.lib``
+``binner.v``                    netlist, without fill, decap and tap cells
+``binner.spef``                 extracted parasitics
+``binner_MODE_CORNER.sdc``      hand-off SDC, ``func`` and ``shift`` at SS,
+                                TT and FF
+``clock_arrival.txt``           mean and reference clock arrivals of each
+                                mode and corner
+``tech.lef``                    the kit's technology LEF without M8, M9 and
+                                their vias
+``rc.tcl``, ``tracks.tcl``      wire resistance and capacitance, and routing
+                                tracks, of M1 to M7
+==============================  ===============================================
+
+The seven-metal set-up is built from the installed kit by
+``flow/tech.tcl``, which the views' ``tech.lef``, ``rc.tcl`` and
+``tracks.tcl`` come from. To rebuild the views from a clean checkout,
+install the tools that the README lists, point ``FLOW_HOME`` at
+OpenROAD-flow-scripts (its asap7 platform is read at build time and nothing
+of it is copied into the repository), and run ``make views``. ``make
+signoff`` builds the same views and then runs the sign-off.
+
+=================================================  ================
+Build step, eight threads                          Record-4
+=================================================  ================
+synthesis to detailed route                        2,669 s
+timing ECO, final database, GDS and views
+=================================================  ================
+
+Record-4 stopped in the timing ECO, so its own views and the time they take
+are not measured.
+
+Open items
+----------
+
+The design is not signed off. Every miss of the last complete sign-off run
+stands in ``signoff/pending`` with its figure and cause, and the sign-off
+command calls a run whose only failures are on those rows SIGNOFF OPEN. At
+commit 22cfaad the list holds the four rows of run record-2, an earlier
+clean-checkout run with a larger die:
+
+=============================  ==========================  ==================================
+Row                            Record-2                    Meaning for the chip
+=============================  ==========================  ==================================
+shift-mode hold                -8.1 ps at SS on            The chip's path into that scan
+                               ``scan_in[8]`` into its     input must add the shortfall to
+                               first flop's scan input,    the budget's zero minimum delay,
+                               2 of 16,060 endpoints       or shifting at SS can fail
+                                                           there.
+port register skew             51.4 ps against 50 ps,      None beyond the budgets. The
+                               15 of 571 port registers    block's slack counts each port
+                               clocked early               register's own arrival, and the
+                                                           row says that the tree misses the
+                                                           specification's bound.
+clock pin slew at TT           81.9 ps against 60 ps at    None. It is inside the block, and
+                               one pin                     its timing is in the block's
+                                                           slack.
+outline (own targets check)    die of 304.29 x 154.32 um   None. The frozen outline of
+                               instead of the frozen       293.76 x 146.88 um is the one
+                               outline                     record-4 lays out.
+=============================  ==========================  ==================================
+
+Record-4 stopped before the sign-off command and the project's own checks
+ran, so it neither confirms nor clears these rows:
+
+=================================================  ================
+Sign-off of record-4                               Result
+=================================================  ================
+``signoff run`` verdict
+own scripts (``make checks``)
+=================================================  ================
+
+While rows stand, the views come from the routed database of the latest
+complete run, and the figures of the open rows are the block's known limits
+at its pins.
