@@ -17,13 +17,16 @@ $(eval $(call stage,9_global_route,flow/route.tcl,$(FLOW_BUILD)/8_shift_hold.odb
 $(eval $(call stage,10_detail_route,flow/detail_route.tcl,$(FLOW_BUILD)/9_global_route.odb,))
 $(FLOW_BUILD)/10_detail_route.spef: $(FLOW_BUILD)/10_detail_route.odb
 
-# timing ECO on the routed database, one session for each mode
+# timing ECO on the routed database, one session for each mode, then a
+# second pass in each
 $(eval $(call stamp,11_eco,flow/eco.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef,THREADS=$(THREADS)))
 $(FLOW_BUILD)/11_eco.odb: $(STAMPS)/11_eco.md5
 	@mkdir -p $(LOGS)
 	@date +%s > $(LOGS)/11_eco.start
 	MODE=func $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_func.log 2>&1 || (tail -20 $(LOGS)/11_eco_func.log; exit 1)
 	MODE=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_shift.log 2>&1 || (tail -20 $(LOGS)/11_eco_shift.log; exit 1)
+	MODE=func PASS=2 $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_func_2.log 2>&1 || (tail -20 $(LOGS)/11_eco_func_2.log; exit 1)
+	MODE=shift PASS=2 $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_shift_2.log 2>&1 || (tail -20 $(LOGS)/11_eco_shift_2.log; exit 1)
 	@echo "11_eco $$(( $$(date +%s) - $$(cat $(LOGS)/11_eco.start) )) s" >> $(LOGS)/runtimes.txt
 
 # fill, final database, DEF, netlist and parasitics

@@ -7,7 +7,12 @@ source [file join [file dirname [info script]] common.tcl]
 # router's patches from the database that it writes.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
-set source [dict get {func 10_detail_route shift 11_eco} $mode]
+
+# A second pass mends what the first one's extraction shows: its
+# new nets were repaired without parasitics.
+set pass [expr {[info exists ::env(PASS)] ? $::env(PASS) : 1}]
+set source [expr {$mode eq "func" && $pass == 1 ? "10_detail_route" : "11_eco"}]
+set label [expr {$pass == 1 ? $mode : "${mode}_$pass"}]
 read_checkpoint $source
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
@@ -86,15 +91,15 @@ proc net_terminals {} {
   return $terminals
 }
 
-set before [census $reports/${mode}_violators_before.txt]
-set summary [list "# Written by flow/eco.tcl ($mode) from $build_dir/$source.odb, extracted parasitics" "before the ECO"]
+set before [census $reports/${label}_violators_before.txt]
+set summary [list "# Written by flow/eco.tcl ($label) from $build_dir/$source.odb, extracted parasitics" "before the ECO"]
 lappend summary {*}[census_lines $before]
 puts [join $summary \n]
 
 if {![failing $before]} {
   lappend summary "nothing to fix, $source written unchanged as 11_eco"
-  write_report $reports/${mode}_summary.txt [join $summary \n]
-  write_report $reports/${mode}_changes.txt "# Written by flow/eco.tcl ($mode): no change"
+  write_report $reports/${label}_summary.txt [join $summary \n]
+  write_report $reports/${label}_changes.txt "# Written by flow/eco.tcl ($label): no change"
   puts "nothing to fix"
   keep_input
   exit
@@ -123,17 +128,48 @@ set terminals [net_terminals]
 # Unchanged nets keep their extracted parasitics, and the nets that the
 # repairs make get none (EST-0027), so the margins are small. The figures
 # after the ECO come from a new extraction.
+set hold_margin 5
 set_wire_parasitics
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+if {$pass == 1} {
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+} else {
+  # hold buffers by hand
+  # Once it has changed a net, repair_timing judges the rest on wire-load
+  # estimates, and it passed over the last short scan path that the first
+  # pass left (run eco-1). Each pin still short of the margin gets a
+  # delay buffer of its own, unless its setup slack cannot take one.
+  set hold_buffer BUFx2_ASAP7_75t_R
+  set short {}
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+        -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+      set pin [get_property $path endpoint]
+      dict set short [get_full_name $pin] $pin
+    }
+  }
+  set index 0
+  dict for {name pin} $short {
+    set setup [get_property $pin slack_max]
+    if {$setup < 40} {
+      lappend summary "hold at $name left short: setup slack $setup ps"
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
+      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+    lappend summary "hold buffer eco_hold_$index at $name"
+    incr index
+  }
+}
 
 # changed cells
 set added {}
 set resized {}
 set present {}
-set changes [list "# Written by flow/eco.tcl ($mode): cells added, resized and removed"]
+set changes [list "# Written by flow/eco.tcl ($label): cells added, resized and removed"]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [[$inst getMaster] getName]
@@ -153,10 +189,10 @@ dict for {name master} $masters {
     lappend changes "removed $name $master"
   }
 }
-write_report $reports/${mode}_changes.txt [join $changes \n]
+write_report $reports/${label}_changes.txt [join $changes \n]
 if {![llength $added] && ![llength $resized] && !$removed} {
   lappend summary "the repairs changed nothing, the violations above remain, $source written unchanged as 11_eco"
-  write_report $reports/${mode}_summary.txt [join $summary \n]
+  write_report $reports/${label}_summary.txt [join $summary \n]
   puts "the repairs changed nothing"
   keep_input
   exit
@@ -227,7 +263,7 @@ foreach name [dict keys $dirty] {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental -congestion_report_file $reports/${mode}_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${label}_congestion.rpt
 
 # clock routing rules off
 # Rerun on a routed database, the router applies the clock nets' double
@@ -240,13 +276,13 @@ foreach net [$block getNets] {
 
 # incremental detailed route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-file delete $reports/${mode}_drc.rpt
+file delete $reports/${label}_drc.rpt
 # The router can stop on a pin without an access point on a net that the
 # ECO did not touch (DRT-1231). That net loses its wire too, and the
 # routing starts again.
 for {set attempt 1} {1} {incr attempt} {
-  set route_log $reports/${mode}_route_$attempt.log
-  set route [list detailed_route -output_drc $reports/${mode}_drc.rpt -drc_report_iter_step 10 -verbose 1]
+  set route_log $reports/${label}_route_$attempt.log
+  set route [list detailed_route -output_drc $reports/${label}_drc.rpt -drc_report_iter_step 10 -verbose 1]
   if {![catch {tee -file $route_log $route} message]} break
   set channel [open $route_log]
   set text [read $channel]
@@ -262,12 +298,12 @@ for {set attempt 1} {1} {incr attempt} {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 set violations 0
-if {[file exists $reports/${mode}_drc.rpt]} {
-  set channel [open $reports/${mode}_drc.rpt]
+if {[file exists $reports/${label}_drc.rpt]} {
+  set channel [open $reports/${label}_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $channel]]
   close $channel
 }
-set antennas [check_antennas -report_file $reports/${mode}_antennas.txt]
+set antennas [check_antennas -report_file $reports/${label}_antennas.txt]
 if {$violations || $antennas} { error "ECO routing is not clean: $violations router and $antennas antenna violations" }
 if {![design_is_routed]} { error "some nets are not routed after the ECO" }
 write_checkpoint 11_eco
@@ -279,13 +315,13 @@ write_spef $build_dir/11_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/11_eco.spef
 }
-set after [census $reports/${mode}_violators_after.txt]
+set after [census $reports/${label}_violators_after.txt]
 set lines [list "after the ECO" {*}[census_lines $after] \
   "cells added [llength $added], resized [llength $resized], removed $removed, nets rerouted [dict size $dirty]" \
   "router violations: $violations" "antenna violations: $antennas"]
 foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${mode}_setup_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${mode}_hold_$corner.txt
+  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${label}_setup_$corner.txt
+  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${label}_hold_$corner.txt
 }
-write_report $reports/${mode}_summary.txt [join [concat $summary $lines] \n]
+write_report $reports/${label}_summary.txt [join [concat $summary $lines] \n]
 puts [join $lines \n]

@@ -5,27 +5,51 @@ One row for each run that decided something. Slack is at SS with 5% OCV and
 30 ps setup uncertainty. Placement runs use ideal clocks and placement
 parasitics. Area is the core's.
 
-=========  =======  ===================  =========  ========  =========  ========  =====  ===========
-Run        Commit   Stage reached        WNS (ps)   TNS (ps)  Hold (ps)  Overflow  DRC    Area (um2)
-=========  =======  ===================  =========  ========  =========  ========  =====  ===========
-synth-1    acfc57f  synthesis (LANES 2,  n/a        n/a       n/a        n/a       n/a    n/a
+=========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
+Run        Commit   Stage reached        WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)  Skew (ps)  Hold
+                                                              (ps)                                             buffers
+=========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
+synth-1    acfc57f  synthesis (LANES 2,  n/a       n/a        n/a       n/a       n/a    n/a         n/a        n/a
                     3 and 4)
-bench-1    2c843c5  RTL testbench,       n/a        n/a       n/a        n/a       n/a    n/a
+bench-1    2c843c5  RTL testbench,       n/a       n/a        n/a       n/a       n/a    n/a         n/a        n/a
                     coverage, mutants
-place-1    acfc57f  detailed placement   +45.7      0.0       -9.9       0         n/a    44,951
-record-1   b11b1f8  GDS, full sign-off   +34.9      0.0       -16.3      0         0      44,951
+place-1    acfc57f  detailed placement   +45.7     0.0        -9.9      0         n/a    44,951      n/a        n/a
+record-1   b11b1f8  GDS, full sign-off   +34.9     0.0        -16.3     0         0      44,951      172.9      8,341
                     (SIGNOFF FAIL: 2
                     checks)
-record-2   132af19  make signoff from   +30.2      0.0       -8.1       0         0      44,951
+record-2   132af19  make signoff from    +30.2     0.0        -8.1      0         0      44,951      n/a        n/a
                     a clean checkout
                     (SIGNOFF OPEN)
-place-2    (none)   detailed placement   -22.1      -45.0     n/a        0         n/a    41,263
+place-2    (none)   detailed placement   -22.1     -45.0      n/a       0         n/a    41,263      n/a        n/a
                     at the frozen
                     outline
-place-3    (this)   detailed placement   +5.9       0.0       -10.2      0         n/a    41,263
+place-3    4c2a0aa  detailed placement   +5.9      0.0        -10.2     0         n/a    41,263      n/a        n/a
                     after the floorplan
                     review
-=========  =======  ===================  =========  ========  =========  ========  =====  ===========
+cts-1      (none)   clock tree, stopped  -181.7    -1,930.8   -51.2     n/a       n/a    41,263      n/a        10,406
+                    in hold repair
+cts-2      (none)   global route         +7.9      0.0        +10.1     0         n/a    41,263      191.9 (a)  12,479
+cts-3      (none)   clock tree, stopped  -223.5    -2,244.4   -53.3     n/a       n/a    41,263      n/a        10,768
+                    in hold repair
+cts-4      (none)   global route         +7.2      0.0        +10.0     0         n/a    41,263      102.2 (a)  13,603
+cts-5      (none)   global route         +5.8      0.0        +5.0      0         n/a    41,263      130.1 (a)  8,139
+record-3   19d3509  detailed route,      +21.6     0.0        -4.9      0         0      41,263      106.4      8,294
+                    stopped in the ECO
+cts-7      (none)   global route         +6.4      0.0        n/a       0         n/a    41,263      55.4       8,768
+record-4   22cfaad  detailed route,      +32.7     0.0        -8.1      0         0      41,263      55.2       5,622
+                    stopped in the ECO
+=========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
+
+Skew is the project's own figure (flow/clock_report.tcl) over every
+register and macro clock pin of ``clk`` at SS, at global route where the
+run reached it. The figures marked (a) were read after the clock tree with
+the platform's clock wire estimate, which cts-6 found to read about 49 ps
+more than global route. Hold buffers count both modes' repairs before
+detailed routing. For the cts runs, WNS and hold are after the clock tree's
+timing repair (cts-1 and cts-3: before it, since the repair stopped), and
+hold is the worst of SS and FF. record-3 and record-4 give the figures
+after detailed routing, before the ECO; DRC there is the router's count.
+cts-6 read record-3's tree and has no row of its own.
 
 The overflow of place-1 comes from a trial global route with 25% of the
 tracks held back, which the placement report runs. Hold is before any hold
