@@ -36,6 +36,21 @@ proc write_checkpoint {name} {
 # does not exist: OpenSTA only warns about those.
 proc read_constraints {{mode func} {path ""}} {
   if {$path eq ""} { set path constraints/$mode.sdc }
+
+  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
+  # which leaves every gated register untimed while shifting. Our own
+  # sessions hold the gates' SE at 0 instead; the registers see the same
+  # clock and the flops' scan multiplexers stay in shift. It comes ahead of
+  # the SDC, whose port budgets take the mean clock arrival over every
+  # register, gated ones included, as sign-off does (run eco-1).
+  if {$mode eq "shift"} {
+    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
+    if {[llength $gates]} {
+      suppress_message STA 1521
+      set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+    }
+  }
+
   set ::constraint_misses {}
   rename ::sta::sta_warn ::sta::sta_warn_unchecked
   proc ::sta::sta_warn {id message} {
@@ -50,17 +65,6 @@ proc read_constraints {{mode func} {path ""}} {
     error "constraints ($mode) name [llength $::constraint_misses] missing objects: [join $::constraint_misses {; }]"
   }
 
-  # OpenSTA passes no clock edge through a clock gate whose SE is held at 1,
-  # which leaves every gated register untimed while shifting. Our own
-  # sessions hold the gates' SE at 0 instead; the registers see the same
-  # clock and the flops' scan multiplexers stay in shift.
-  if {$mode eq "shift"} {
-    set gates [get_cells -quiet -filter "ref_name =~ ICG*" *]
-    if {[llength $gates]} {
-      suppress_message STA 1521
-      set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
-    }
-  }
 }
 
 proc set_wire_parasitics {} {

@@ -18,13 +18,15 @@ define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach file [liberty_files $name] { read_liberty -corner $corner $file }
 }
+# The parasitics come ahead of the constraints, since the port budgets'
+# reference register is chosen from the clock arrivals as the SDC is read.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$source.spef
+}
 set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$source.spef
-}
 set reports $build_dir/reports/eco
 file mkdir $reports
 set block [ord::get_db_block]
@@ -278,8 +280,10 @@ foreach net [$block getNets] {
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 file delete $reports/${label}_drc.rpt
 # The router can stop on a pin without an access point on a net that the
-# ECO did not touch (DRT-1231). That net loses its wire too, and the
-# routing starts again.
+# ECO did not touch (DRT-1231). By then it has committed part of its work,
+# and a second call only routes nets without a wire. So that net and every
+# net that the ECO touched lose their wires again, and the routing starts
+# again (run eco-1).
 for {set attempt 1} {1} {incr attempt} {
   set route_log $reports/${label}_route_$attempt.log
   set route [list detailed_route -output_drc $reports/${label}_drc.rpt -drc_report_iter_step 10 -verbose 1]
@@ -294,8 +298,11 @@ for {set attempt 1} {1} {incr attempt} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
   puts "DRT-1231 on $pin, its net [[$iterm getNet] getName] rerouted"
   lappend summary "router stopped on $pin without an access point, its net rerouted"
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  dict set dirty [[$iterm getNet] getName] 1
+  foreach name [dict keys $dirty] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
 }
 set violations 0
 if {[file exists $reports/${label}_drc.rpt]} {

@@ -9,13 +9,13 @@ define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach file [liberty_files $name] { read_liberty -corner $corner $file }
 }
+set_wire_parasitics
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]
-set_wire_parasitics
-set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
-estimate_parasitics -placement
 set reports $build_dir/reports/shift_hold
 file mkdir $reports
 
