@@ -18,15 +18,23 @@ $(eval $(call stage,10_detail_route,flow/detail_route.tcl,$(FLOW_BUILD)/9_global
 $(FLOW_BUILD)/10_detail_route.spef: $(FLOW_BUILD)/10_detail_route.odb
 
 # timing ECO on the routed database, one session for each mode, then a
-# second pass in each
-$(eval $(call stamp,11_eco,flow/eco.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef,THREADS=$(THREADS)))
+# second pass in each; every edit is routed in a session of its own, again
+# from the edited database after DRT-1231 (status 3)
+define eco_session
+	MODE=$(1) PASS=$(2) $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/11_eco_$(1)_$(2).log; exit 1)
+	for attempt in 1 2 3 4; do \
+	  MODE=$(1) PASS=$(2) $(OPENROAD) flow/eco_route.tcl > $(LOGS)/11_eco_route_$(1)_$(2)_$$attempt.log 2>&1; status=$$?; \
+	  [ $$status -eq 3 ] || break; \
+	done; [ $$status -eq 0 ] || { tail -20 $(LOGS)/11_eco_route_$(1)_$(2)_$$attempt.log; exit 1; }
+endef
+$(eval $(call stamp,11_eco,flow/eco.tcl flow/eco_route.tcl flow/eco_census.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef,THREADS=$(THREADS)))
 $(FLOW_BUILD)/11_eco.odb: $(STAMPS)/11_eco.md5
 	@mkdir -p $(LOGS)
 	@date +%s > $(LOGS)/11_eco.start
-	MODE=func $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_func.log 2>&1 || (tail -20 $(LOGS)/11_eco_func.log; exit 1)
-	MODE=shift $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_shift.log 2>&1 || (tail -20 $(LOGS)/11_eco_shift.log; exit 1)
-	MODE=func PASS=2 $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_func_2.log 2>&1 || (tail -20 $(LOGS)/11_eco_func_2.log; exit 1)
-	MODE=shift PASS=2 $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_shift_2.log 2>&1 || (tail -20 $(LOGS)/11_eco_shift_2.log; exit 1)
+	$(call eco_session,func,1)
+	$(call eco_session,shift,1)
+	$(call eco_session,func,2)
+	$(call eco_session,shift,2)
 	@echo "11_eco $$(( $$(date +%s) - $$(cat $(LOGS)/11_eco.start) )) s" >> $(LOGS)/runtimes.txt
 
 # fill, final database, DEF, netlist and parasitics

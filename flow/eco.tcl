@@ -30,34 +30,9 @@ set_dont_use $dont_use_cells
 set reports $build_dir/reports/eco
 file mkdir $reports
 set block [ord::get_db_block]
+file delete $build_dir/11_eco_edit.odb $build_dir/11_eco_retry.txt
 
-# Slack at both corners and the electrical violations. The fanout count
-# crashes the session when no fanout check has run before it, so the
-# violator report comes first.
-proc census {report} {
-  report_check_types -violators -max_slew -max_capacitance -max_fanout > $report
-  set counts [dict create slew [sta::max_slew_violation_count] \
-    capacitance [sta::max_capacitance_violation_count] fanout [sta::max_fanout_violation_count]]
-  foreach corner {slow fast} {
-    dict set counts setup_$corner [sta::worst_slack -scene $corner -max]
-    dict set counts setup_tns_$corner [sta::total_negative_slack -scene $corner -max]
-    dict set counts hold_$corner [sta::worst_slack -scene $corner -min]
-    dict set counts hold_tns_$corner [sta::total_negative_slack -scene $corner -min]
-  }
-  return $counts
-}
-
-proc census_lines {counts} {
-  set lines {}
-  foreach corner {slow fast} {
-    lappend lines [format "%-6s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps TNS %9.1f ps" $corner \
-      [dict get $counts setup_$corner] [dict get $counts setup_tns_$corner] \
-      [dict get $counts hold_$corner] [dict get $counts hold_tns_$corner]]
-  }
-  lappend lines [format "slew %d, capacitance %d, fanout %d violations" \
-    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
-  return $lines
-}
+source [file join [file dirname [info script]] eco_census.tcl]
 
 proc failing {counts} {
   foreach key {setup_slow setup_fast hold_slow hold_fast} {
@@ -276,59 +251,13 @@ foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule NULL }
 }
 
-# incremental detailed route
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-file delete $reports/${label}_drc.rpt
+# routing in sessions of their own
 # The router can stop on a pin without an access point on a net that the
-# ECO did not touch (DRT-1231). By then it has committed part of its work,
-# and a second call only routes nets without a wire. So that net and every
-# net that the ECO touched lose their wires again, and the routing starts
-# again (run eco-1).
-for {set attempt 1} {1} {incr attempt} {
-  set route_log $reports/${label}_route_$attempt.log
-  set route [list detailed_route -output_drc $reports/${label}_drc.rpt -drc_report_iter_step 10 -verbose 1]
-  if {![catch {tee -file $route_log $route} message]} break
-  set channel [open $route_log]
-  set text [read $channel]
-  close $channel
-  if {$attempt >= 4 || ![regexp {Pin (\S+) does not have access point} $text -> pin]} { error $message }
-  set inst [$block findInst [file dirname $pin]]
-  if {$inst eq "NULL"} { error $message }
-  set iterm [$inst findITerm [file tail $pin]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error $message }
-  puts "DRT-1231 on $pin, its net [[$iterm getNet] getName] rerouted"
-  lappend summary "router stopped on $pin without an access point, its net rerouted"
-  dict set dirty [[$iterm getNet] getName] 1
-  foreach name [dict keys $dirty] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-  }
-}
-set violations 0
-if {[file exists $reports/${label}_drc.rpt]} {
-  set channel [open $reports/${label}_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-}
-set antennas [check_antennas -report_file $reports/${label}_antennas.txt]
-if {$violations || $antennas} { error "ECO routing is not clean: $violations router and $antennas antenna violations" }
-if {![design_is_routed]} { error "some nets are not routed after the ECO" }
-write_checkpoint 11_eco
-
-# parasitics of the result, for the next session and the figures after
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/11_eco.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/11_eco.spef
-}
-set after [census $reports/${label}_violators_after.txt]
-set lines [list "after the ECO" {*}[census_lines $after] \
-  "cells added [llength $added], resized [llength $resized], removed $removed, nets rerouted [dict size $dirty]" \
-  "router violations: $violations" "antenna violations: $antennas"]
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${label}_setup_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${label}_hold_$corner.txt
-}
-write_report $reports/${label}_summary.txt [join [concat $summary $lines] \n]
-puts [join $lines \n]
+# ECO did not touch (DRT-1231), and a second call in the same session works
+# only where a net has no wire, so it never goes back to the markers of the
+# first (run record-5). The edited database is written here, and
+# flow/eco_route.tcl routes it, each try in a fresh session from this
+# checkpoint.
+lappend summary "cells added [llength $added], resized [llength $resized], removed $removed, nets rerouted [dict size $dirty]"
+write_report $reports/${label}_summary.txt [join $summary \n]
+write_checkpoint 11_eco_edit
