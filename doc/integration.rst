@@ -10,15 +10,15 @@ scan shift mode at 100 MHz. What is seen at the ports and registers is
 specified in the Binner interface document, and the reasons behind the sizes
 and margins quoted here are in the Binner specification.
 
-Every figure below comes from run record-4, which is ``make signoff`` run
-in a fresh clone of commit 22cfaad with an empty build folder. Record-4
-stopped in the timing ECO after detailed routing, when the router could not
-open its DRC report file (ODB-0269), so it wrote no final database, GDS,
-views or sign-off verdict. The figures therefore come from its placed and
-detail-routed databases, read in OpenROAD sessions of their own, and each
-table names the database. The pins and supply straps are the same in both,
-since the floorplan and the grid fix them. Rows that only the final
-database or the sign-off command can give are left empty.
+The figures below come from the final database of run eco-1. That is the
+detail-routed database of run record-4 (``make signoff`` in a fresh clone of
+commit 22cfaad with an empty build folder) after the timing ECO, finished
+with fill, GDS and views and signed off in a scratch checkout of commit
+7768cca. Its sign-off failed only on shift-mode hold into three scan inputs,
+a miss that the committed flow has fixed since (see Open items). Figures
+that only the placed database gives are record-4's, and each table names its
+run and database. The pins and supply straps are the same in the placed and
+the final database, since the floorplan and the grid fix them.
 
 Outline
 -------
@@ -187,25 +187,30 @@ and the bump landings.
 ==================================  ====  ==================  =================
 Analysis                            Rail  Block               Left for the chip
 ==================================  ====  ==================  =================
-sign-off, routed block              VDD
-sign-off, routed block              VSS
+sign-off, routed block              VDD   13.27 mV (1.90%)    7.73 mV
+sign-off, routed block              VSS   15.29 mV (2.18%)    5.71 mV
 flow estimate, placed block         VDD   18.06 mV (2.58%)    2.94 mV
 flow estimate, placed block         VSS   20.00 mV (2.86%)    1.00 mV
 ==================================  ====  ==================  =================
 
-The sign-off rows are the sign-off command's static drop at TT on record-4's
-routed block, with the block's power from the sustained workload on the
+The sign-off rows are the sign-off command's static drop at TT on eco-1's
+final database, with the block's power from the sustained workload on the
 final netlist. The estimate rows are the flow's own analysis
 (``flow/drop.tcl``, ``make drop``) on record-4's placed database, at TT with
 placement parasitics and the timer's default switching activity. Both count
-the specification's 3 and 5 mW for each macro (63 mW in all), and both feed
-the grid at the points above.
+the specification's 3 and 5 mW for each macro (63 mW in all). Sign-off adds
+it to the macros' own Liberty power (54.6 mW in eco-1), while the estimate
+counts it in place of that power. Both feed the grid at the points above, 54
+for VDD and 45 for VSS.
 
-=================================  ==========
-Power at TT, sign-off              Record-4
-=================================  ==========
-block, sustained workload
-=================================  ==========
+=========================================  ==========
+Power at TT, sign-off                      eco-1
+=========================================  ==========
+block, sustained workload                  130.0 mW
+macros, Liberty power and the 63 mW        117.6 mW
+clock network                              4.3 mW
+registers and other logic                  8.1 mW
+=========================================  ==========
 
 Clocks and resets
 -----------------
@@ -223,35 +228,40 @@ pin. The register port's 80 registers are on ``cfg_clk`` and every other
 register and all 19 macros are on ``clk``. The macros' clock pins hang on
 the register tree, aimed 20 ps ahead of their registers.
 
-The chip's tree balances the block's clock pins against the insertion
-delays below. They come from the project's clock report
-(``flow/clock_report.tcl``) on record-4's detail-routed database with its
-extracted parasitics, over every register and macro clock pin, clock gates
-aside. The report gives late arrivals, with the constraints' 5% late
-derate.
+The chip's tree balances the block's clock pins against the insertion delays
+below. They come from the project's clock report (``flow/clock_report.tcl``)
+on eco-1's final database with its SPEF, over every register and macro clock
+pin, clock gates aside. The report gives late arrivals, with the
+constraints' 5% late derate.
 
 =============  ======  ======  ==========  ==========  ==========  ==========
 Clock          Corner  Pins    Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 =============  ======  ======  ==========  ==========  ==========  ==========
-``clk``        SS      7,185   360.5       396.0       419.0       58.5
-``clk``        TT      7,185   266.8       293.1       310.9       44.1
+``clk``        SS      7,185   360.6       396.1       419.0       58.4
+``clk``        TT      7,185   266.8       293.2       311.0       44.2
 ``cfg_clk``    SS      80      161.6       163.3       165.4       3.8
 ``cfg_clk``    TT      80      116.5       117.7       119.1       2.6
 =============  ======  ======  ==========  ==========  ==========  ==========
 
 The same report places the 572 registers on ``clk`` port paths from 22.3 ps
-before to 0.9 ps after that mean at SS (14.2 ps before to 1.5 ps after at
+before to 0.8 ps after that mean at SS (14.2 ps before to 1.4 ps after at
 TT), and the 77 on ``cfg_clk`` port paths within 2.1 ps of theirs. The
-largest clock pin slew at TT is 40.8 ps on ``clk`` and 10.8 ps on
+largest clock pin slew at TT is 40.2 ps on ``clk`` and 10.8 ps on
 ``cfg_clk``, against the specification's 60 ps. The sign-off figures of the
-final database are:
+same database are:
 
-==============================================  ==========  ==========
-Figure (sign-off, final database)               Record-4    Limit
-==============================================  ==========  ==========
-largest clock pin slew at TT                                60 ps
-port register farthest from the mean arrival                50 ps
-==============================================  ==========  ==========
+==============================================  ==================  ==========
+Figure (sign-off, final database)               eco-1               Limit
+==============================================  ==================  ==========
+largest clock pin slew at TT                    40.2 ps             60 ps
+port register farthest from the mean arrival    20.9 ps early, SS   50 ps
+==============================================  ==================  ==========
+
+The largest slew is at ``g_bank[15].u_bank.request_prim[15]_reg``. The
+farthest of the 571 port registers that sign-off counts on ``clk`` is
+``u_input_stage.vertex[40]_reg``, clocked at 345.3 ps against a mean of
+366.2 ps. The 76 on ``cfg_clk`` are within 2.4 ps of their mean at every
+corner.
 
 The Liberty views give each clock pin a minimum and a maximum clock tree
 path of their own, which a timer or tree builder at the chip can take as
@@ -330,27 +340,38 @@ arrival. The constraints take the register clock pin nearest that mean as
 their reference, with its late arrival for maximum delays and its early
 arrival for minimum delays. The hand-off SDC generator
 (``flow/handoff_sdc.tcl``) measures these on the routed database and writes
-them to ``clock_arrival.txt`` in the views folder. On record-4's
-detail-routed database, for the functional mode, in ps from the clock pin:
+them to ``clock_arrival.txt`` in the views folder. In the views of eco-1,
+for the functional mode, in ps from the clock pin:
 
 =============  ======  ==========  ================  ================
 Clock          Corner  Mean        Reference, early  Reference, late
 =============  ======  ==========  ================  ================
-``clk``        SS      366.1       335.1             397.1
-``clk``        TT      271.8       250.2             293.4
-``clk``        FF      220.4       203.5             237.3
+``clk``        SS      366.2       335.2             397.2
+``clk``        TT      271.9       250.2             293.7
+``clk``        FF      220.5       204.3             236.7
 ``cfg_clk``    SS      149.5       135.6             163.5
 ``cfg_clk``    TT      108.3       98.8              117.7
 ``cfg_clk``    FF      86.2        79.0              93.3
 =============  ======  ==========  ================  ================
 
 At SS, for example, the vertex inputs' ``-max`` in the hand-off SDC is
-450 + 397.1 = 847.1 ps from the ``clk`` pin. The mean of the clock report
+450 + 397.2 = 847.2 ps from the ``clk`` pin. The mean of the clock report
 above is higher, since it counts late arrivals only.
+
+The committed flow chooses the shift-mode reference as in the functional
+mode, from all registers, as sign-off does, so the shift mode's figures are
+the ones in the table. The views of eco-1 were written before that change.
+Their sessions set the clock gates' test enable only after reading the
+constraints, so no clock passed a gate while the reference was chosen, and
+their shift rows take it from the ungated registers alone. For ``clk`` at SS
+that is ``g_bank[14].u_bank.result_dropped_reg`` at 353.1 ps early and 406.0
+ps late, whose early arrival is 17.9 ps after the functional reference's.
+The ``clk`` inputs' minimum delays in eco-1's ``binner_shift_SS.sdc`` are
+therefore 17.9 ps too large, which hides the hold miss under Open items.
 
 The sign-off command holds every register on a port path within 50 ps (5%
 of the period) of the mean at every corner. The register farthest from it
-in record-4 is given with the clock figures above.
+in eco-1 is given with the clock figures above.
 
 Modes and constraints
 ---------------------
@@ -419,6 +440,9 @@ Check                                   Record-4, detail-routed database
 chain structure                         PASS, 32 chains, 7,246 flops, longest 232
 shift simulation of every chain         PASS, 32 chains without a mismatch
 ======================================  =============================================
+
+The scan checks were not run on eco-1's final database, whose ECO put hold
+buffers into some chains.
 
 SRAMs
 -----
@@ -518,56 +542,60 @@ OpenROAD-flow-scripts (its asap7 platform is read at build time and nothing
 of it is copied into the repository), and run ``make views``. ``make
 signoff`` builds the same views and then runs the sign-off.
 
-=================================================  ================
-Build step, eight threads                          Record-4
-=================================================  ================
-synthesis to detailed route                        2,669 s
-timing ECO, final database, GDS and views
-=================================================  ================
+=================================================  ========  ============
+Build step                                         Run       Time
+=================================================  ========  ============
+synthesis to detailed route, eight threads         record-4  2,669 s
+timing ECO, final database, GDS and views          eco-1     not measured
+=================================================  ========  ============
 
-Record-4 stopped in the timing ECO, so its own views and the time they take
-are not measured.
+Eco-1 ran the ECO in separate sessions on six threads, and its logs give no
+time for the stages after it, so the time of these steps in one ``make`` run
+is not known yet.
 
 Open items
 ----------
 
-The design is not signed off. Every miss of the last complete sign-off run
-stands in ``signoff/pending`` with its figure and cause, and the sign-off
-command calls a run whose only failures are on those rows SIGNOFF OPEN. At
-commit 22cfaad the list holds the four rows of run record-2, an earlier
-clean-checkout run with a larger die:
+The design is not signed off. The pending list, ``signoff/pending``, is
+empty, so every miss fails a sign-off run. The sign-off of eco-1 failed on
+one check:
 
-=============================  ==========================  ==================================
-Row                            Record-2                    Meaning for the chip
-=============================  ==========================  ==================================
-shift-mode hold                -8.1 ps at SS on            The chip's path into that scan
-                               ``scan_in[8]`` into its     input must add the shortfall to
-                               first flop's scan input,    the budget's zero minimum delay,
-                               2 of 16,060 endpoints       or shifting at SS can fail
-                                                           there.
-port register skew             51.4 ps against 50 ps,      None beyond the budgets. The
-                               15 of 571 port registers    block's slack counts each port
-                               clocked early               register's own arrival, and the
-                                                           row says that the tree misses the
-                                                           specification's bound.
-clock pin slew at TT           81.9 ps against 60 ps at    None. It is inside the block, and
-                               one pin                     its timing is in the block's
-                                                           slack.
-outline (own targets check)    die of 304.29 x 154.32 um   None. The frozen outline of
-                               instead of the frozen       293.76 x 146.88 um is the one
-                               outline                     record-4 lays out.
-=============================  ==========================  ==================================
+=================================================  ==========================
+Sign-off of eco-1                                  Result
+=================================================  ==========================
+``signoff run`` verdict                            SIGNOFF FAIL, slack fails,
+                                                   27 checks pass, 6 have
+                                                   nothing to judge
+own scripts (``make checks``)                      not run
+=================================================  ==========================
 
-Record-4 stopped before the sign-off command and the project's own checks
-ran, so it neither confirms nor clears these rows:
+The slack check failed on shift-mode hold, on 3 of 16,060 endpoints at SS
+and 1 at TT. Each path runs from a scan input through its input buffer to
+the scan input of its chain's first flop:
 
-=================================================  ================
-Sign-off of record-4                               Result
-=================================================  ================
-``signoff run`` verdict
-own scripts (``make checks``)
-=================================================  ================
+==================  ========  ========  ==========================================
+Scan input          SS (ps)   TT (ps)   First flop
+==================  ========  ========  ==========================================
+``scan_in[20]``     -8.3      -0.6      ``u_edge_setup.band_level_1[12]_reg``
+``scan_in[5]``      -5.3      met       ``g_bank[13].u_bank.pending_data[12]_reg``
+``scan_in[16]``     -1.7      met       ``u_expander.out_quad[14]_reg``
+==================  ========  ========  ==========================================
 
-While rows stand, the views come from the routed database of the latest
-complete run, and the figures of the open rows are the block's known limits
-at its pins.
+Until a run meets them, the chip's path into each of these inputs must add
+the shortfall to the budget's zero minimum delay, or shifting can fail
+there. The ECO of eco-1 repaired shift-mode hold against a reference
+register that the flow then chose from the ungated registers alone (see Port
+budgets), and it read the ``scan_in[20]`` path at +5 ps. The committed flow
+sets the clock gates' test enable before it reads the constraints, so the
+ECO repairs against the reference that sign-off takes. No clean-checkout run
+has confirmed the fix yet, and the miss stays open until one does.
+
+The pending list held four rows of run record-2 before, shift-mode hold
+among them. Of the other three, port register skew and clock pin slew pass
+in eco-1's sign-off (20.9 ps against 50 ps and 40.2 ps against 60 ps), and
+the die now has the frozen outline of 293.76 x 146.88 um, whose size goals
+pass in sign-off.
+
+Until a run is signed off, the views are those of eco-1 and the shift hold
+miss above is the block's known limit at its pins. Their shift-mode SDC
+counts from the older reference, as Port budgets says.
