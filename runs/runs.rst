@@ -38,6 +38,12 @@ record-3   19d3509  detailed route,      +21.6     0.0        -4.9      0       
 cts-7      (none)   global route         +6.4      0.0        n/a       0         n/a    41,263      55.4       8,768
 record-4   22cfaad  detailed route,      +32.7     0.0        -8.1      0         0      41,263      55.2       5,622
                     stopped in the ECO
+record-5   f0e81b5  detailed route,      +29.8     0.0        -8.3      0         440    41,263      n/a        n/a
+                    stopped in the ECO
+eco-1      7768cca  ECO on record-4's    +32.6     0.0        -8.3      0         0      41,263      58.4       5,622
+                    database, GDS,
+                    sign-off (SIGNOFF
+                    FAIL: 1 check)
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every
@@ -49,7 +55,12 @@ detailed routing. For the cts runs, WNS and hold are after the clock tree's
 timing repair (cts-1 and cts-3: before it, since the repair stopped), and
 hold is the worst of SS and FF. record-3 and record-4 give the figures
 after detailed routing, before the ECO; DRC there is the router's count.
-cts-6 read record-3's tree and has no row of its own.
+cts-6 read record-3's tree and has no row of its own. For eco-1, WNS and
+hold are the sign-off command's (hold: shift mode at SS), DRC is the deck's
+count and skew is read on the extracted final database. record-5's DRC is
+the router's count of markers left in the ECO. record-6, a clean checkout of
+316a46e, was stopped by hand in detailed routing once record-5's database
+had shown that its ECO would stop on DRT-1231 too.
 
 The overflow of place-1 comes from a trial global route with 25% of the
 tracks held back, which the placement report runs. Hold is before any hold
