@@ -431,7 +431,13 @@ its chain neighbour's QN, so the path is a clock-to-output alone (about
 skew between the two neighbours' leaves costs a buffer. The check is the
 same in the functional and the shift mode. Hold is repaired with a 5 ps
 margin after the tree, in shift mode and after global route, and the ECO
-stage on the routed design mends what extraction shows.
+stage on the routed design mends what extraction shows. Extraction reads
+hold at FF about 11 ps worse than global route did (record-4: +3.4 ps at
+global route, -8.1 ps after detailed routing). The ECO runs one pass in each
+mode with ``repair_timing`` and then a second pass in each that gives every
+pin still under the margin a BUFx2 of its own. Each pass is routed in a
+session of its own, since the router can stop on a pin without an access
+point (DRT-1231) and does not recover within the session (run record-5).
 
 Scan is full scan with muxed scan flops, in chains of at most 400 flops of
 one clock each, stitched by placement. The number of chains follows from the
