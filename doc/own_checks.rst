@@ -104,11 +104,11 @@ outline            die width equal to twice the die height within one
                    placement site (0.054 um)
 port_clocks        clock arrival at the registers that the vertex, list
                    and register ports reach in one stage, reported per
-                   interface with placement parasitics. It fails with "no
+                   interface with the parasitics below. It fails with "no
                    clock tree yet" on a database without one
 clock_skew         spread of the ``clk`` arrival over every register and
-                   macro clock pin, clock gates aside, at SS with placement
-                   parasitics, at most 60 ps (the clock tree's goal in the
+                   macro clock pin, clock gates aside, at SS with the
+                   parasitics below, at most 60 ps (the clock tree's goal in the
                    specification). It fails with "no clock tree yet" on a
                    database without one
 latency_cycles     ``FIGURE latency_cycles`` of the latency run, against
@@ -121,6 +121,11 @@ A bench log must end in ``BENCH PASS``, hold the figure exactly once and be
 newer than the RTL, the testbench and its cases. The skew at the port
 registers is judged by the sign-off command's timing check, so it is only
 reported here.
+
+Given ``CHECK_SPEF`` (``make signoff`` passes the final SPEF), the clock
+figures are read with those extracted parasitics, and an unreadable file
+fails. Without it they are estimated at placement with clock wires on M5,
+as the tree builder does.
 
 Outline
 -------
