@@ -8,72 +8,75 @@ covered 32x32 tile to that tile's bin list, writing the lists out on a
 ASAP7 stack (M1 to M7) at 1.0 GHz, with 19 SRAM macros, on a die of
 293.76 x 146.88 um.
 
-![routed layout](runs/eco-1/route.png)
+![routed layout](runs/record-7/route.png)
 
-The routed block of run eco-1 (signal layers M2 to M4): the 16 bank macros
-in two rows along the north and south edges, the input queue in the
+The routed block of run record-7 (signal layers M2 to M4): the 16 bank
+macros in two rows along the north and south edges, the input queue in the
 north-west corner, the output queue pair in the east, and the logic in the
 band between the rows.
 
 ## Targets
 
-Figures from `signoff run --record` on the final database of run eco-1:
-the routed database of the clean-checkout run record-4 (commit 22cfaad),
-taken through the ECO stage, fill and GDS with the scripts of commit
-7768cca. Its verdict is **SIGNOFF FAIL** on one check, shift-mode hold at
-SS on three scan inputs. The design is **not signed off**.
+Figures from run record-7: `make signoff` in a fresh clone of commit
+40cc20f with an empty build folder. It gave **SIGNOFF PASS** (29 checks
+passed, 5 not applicable) and every own script passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +32.6 ps (func, SS), +375 ps (shift, SS) | eco-1 |
-| Hold, functional | at SS and FF, 10 ps | +14.4 ps SS, +9.6 ps TT, +4.5 ps FF | eco-1 |
-| Hold, scan shift | at SS and FF, 10 ps | **-8.3 ps** at SS on scan_in[20] (3 of 16,060 endpoints), -0.6 ps at TT; +4.1 ps FF | eco-1 |
-| Port registers | within 50 ps of the mean clock arrival | 20.9 ps at SS (571 registers) | eco-1 |
-| Clock slew | at most 60 ps at TT | 40.2 ps | eco-1 |
-| Clock skew (own target) | at most 60 ps at SS over all register and macro clock pins | 58.4 ps (extracted), insertion 396.1 ps mean | eco-1 |
-| Throughput | at least 900 groups per kcycle | 969 | eco-1 |
-| Latency | at most 20 cycles | 19 | eco-1 |
-| Size | about 50,000 cells | 42,225 cells after synthesis, 51,117 placed | eco-1 |
-| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops | eco-1 |
-| Static IR drop | at most 3% per rail | VDD 1.90%, VSS 2.18% from the bump feed points | eco-1 |
-| Vt mix | SLVT at most 25% of cells | 0% | record-2 |
-| Layers | M1 to M7, nothing above | no net above M7 | eco-1 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | eco-1 |
-| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | eco-1 |
-| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the floorplan check | place-3 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +38.4 ps (func, SS), +377.6 ps (shift, SS) | record-7 |
+| Hold, functional | at SS and FF, 10 ps | +13.9 ps SS, +8.5 ps TT, +2.0 ps FF | record-7 |
+| Hold, scan shift | at SS and FF, 10 ps | +10.5 ps SS, +2.0 ps FF | record-7 |
+| Port registers | within 50 ps of the mean clock arrival | 21.0 ps at SS (571 registers) | record-7 |
+| Clock slew | at most 60 ps at TT | 40.3 ps | record-7 |
+| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 59.5 ps (extracted), insertion 396.3 ps mean | record-7 |
+| Throughput | at least 900 groups per kcycle | 969 | record-7 |
+| Latency | at most 20 cycles | 19 | record-7 |
+| Size | about 50,000 cells | 42,225 cells after synthesis, 51,158 placed | record-7 |
+| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-7 |
+| Static IR drop | at most 3% per rail | VDD 1.90%, VSS 2.18% from the bump feed points | record-7 |
+| Vt mix | SLVT at most 25% of cells | 0% | record-7 |
+| Layers | M1 to M7, nothing above | no net above M7 | record-7 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-7 |
+| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-7 |
+| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the floorplan check and the LEF check | record-7 |
 
 Runs and their figures are in [runs/](runs/runs.rst), which gives the commit
-of each run.
+of each run. The excerpt of record-7's log is runs/record-7/excerpt.txt.
 
 ## Status
 
 RTL freeze: the RTL of commit b11b1f8 is frozen.
 
-Closed since record-2: the floorplan at the frozen outline, a clock tree of
-our own (flow/cts.tcl: skew 58.4 ps on eco-1's final database and 5,622
-hold buffers at record-4's global route, against 172.9 ps and 8,341 in
-record-1), decap cells before detailed routing, an ECO stage,
-the tests that killed the two surviving mutants (29 of 30 and 20 of 20
-caught), the port register skew and the clock slew. `signoff/pending` is
-empty.
+Closed: the floorplan at the frozen outline, a clock tree of our own
+(flow/cts.tcl: skew 59.5 ps and 6,043 hold buffers in record-7, against
+172.9 ps and 8,341 in record-1), shift-mode hold, decap cells before
+detailed routing (58,219 cells, 13,356 um2), an ECO stage that routes each
+pass in a session of its own, the hand-off views with their three checks,
+and the integration notes. `signoff/pending` is empty.
 
 Open:
 
-- Shift-mode hold at SS on three scan inputs (eco-1, -8.3 ps worst). Our
-  sessions chose the port budgets' reference register without the gated
-  registers and read those paths at +5 ps. Commit 316a46e makes them choose
-  it as sign-off does, and a session on the same database then read the
-  same -8.31 ps, but no clean-checkout run has confirmed the repair yet.
-- The ECO's incremental route stopped on DRT-1231 in record-4 and record-5.
-  Commit 40cc20f routes each edit in a session of its own and starts a new
-  session after DRT-1231. A scratch run on record-5's database met DRT-1231
-  and then routed clean, but no clean-checkout run has passed through it.
-- `make signoff` from a clean checkout has not yet given SIGNOFF PASS, so
-  release 1.0 has not been made. The hand-off views and their three checks
-  were run on the eco-1 database only.
+- One mutant survives the testbench: bank 7's `request_prim[13]` inverted
+  (rtl/bin_bank.sv, 29 of 30 caught). The tests added for it (primitive
+  indices at and above 8,192 in every bank) did not kill it, so it still
+  needs a better test.
+- The clock skew meets its 60 ps goal by 0.5 ps only.
+- The integration notes quote the final database of run eco-1, which
+  differs from record-7's by one ECO, and have not been brought to
+  record-7's figures.
+- Not measured: dynamic drop, and the decap cells' leakage, which the
+  kit's Liberty views do not hold. Every figure that rests on the fakeram
+  macros is an estimate, since their timing view is typical only.
 
-Not measured: dynamic drop; the decap cells' leakage, which the kit's
-Liberty views do not hold.
+## Release 1.0
+
+Release 1.0 is commit 40cc20f. From a fresh clone of it with an empty
+build folder (run record-7), `make signoff` gave SIGNOFF PASS with every
+own script passing, `make views` built the hand-off views, and
+`signoff run signoff/binner.toml --release` gave SIGNOFF PASS with the
+release bars (runs/record-7/release_excerpt.txt). The open items above stay
+open in this release. The surviving mutant is a weakness of the testbench,
+not a sign-off failure.
 
 ## Use
 
