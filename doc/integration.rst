@@ -20,6 +20,16 @@ that only the placed database gives are record-4's, and each table names its
 run and database. The pins and supply straps are the same in the placed and
 the final database, since the floorplan and the grid fix them.
 
+The released block is run record-7, ``make signoff`` in a fresh clone of
+commit 40cc20f, which gave SIGNOFF PASS with shift hold met. Its final
+database differs from eco-1's by the ECO's shift-mode buffers, and its
+main sign-off figures are within a few ps of the ones below: setup +38.4 ps
+at SS, worst hold +2.0 ps at FF, shift hold +10.5 ps at SS, clock pin slew
+40.3 ps at TT, the port register farthest from the mean 21.0 ps at SS, drop
+1.90% (VDD) and 2.18% (VSS), 130.0 mW at TT. The project's clock report
+reads 396.3 ps mean insertion and 59.5 ps skew at SS on it. The tables
+below have not been brought to record-7 yet.
+
 Outline
 -------
 
