@@ -51,8 +51,9 @@ File           Width     Contents
 =============  ========  =========================================================
 stimulus.hex   256 bits  commands in order: opcode [255:248], flags [247:240],
                          stamp [239:232], three arguments [223:128], beat [127:0]
-expected.hex   128 bits  list writes in append order, one marker a header dump,
-                         resynchronization points after a core reset, an end mark
+expected.hex   128 bits  list writes in append order with each entry's list
+                         slot, one marker a header dump, resynchronization
+                         points after a core reset, an end mark
 headers.hex    32 bits   nonzero header words at dump x 4,096 + bin, the rest 0
 =============  ========  =========================================================
 
@@ -101,6 +102,9 @@ These checks run in every cycle of every run:
 * a frame's list writes all leave before its headers, and its headers before
   the next frame's list writes
 * no list address is written twice in one frame
+* the append behind each list write stored the entry's primitive index and
+  stipple phase in the bin word's last and stipple fields, and every
+  append that a bank wrote left as a list write (the bin word check below)
 * ``lw_keep`` is 0001, 0011, 0111 or 1111
 * ``lw_valid``, ``lw_data`` and ``lw_keep`` hold while ``lw_ready`` is low
 * ``vtx_tready`` and ``lw_valid`` are low from the fourth ``clk`` edge after
@@ -116,6 +120,18 @@ These checks run in every cycle of every run:
   acknowledge
 * a request has an acknowledge within 400 ``cfg_clk`` cycles, and every wait
   has a limit of 400,000 ``clk`` cycles, under a 3 ms watchdog
+
+The bin word check is the one check that looks inside the design. The
+model of the bank macro (``tb/models/fakeram_256x64.sv``) records every
+write whose empty and overflow bits are both 0, which is an append, under
+its entry's list slot ``b 2^CAP + n`` (the written tail less one), as the
+specification's bin state table lays the word out. Each expected list write
+carries its slot, and the testbench takes the slot's oldest record and
+compares it with the entry. Records written before the reset has acted and
+those of appends that a core reset cut off are dropped, and a record left
+at the end of a run fails it. The record is kept in Verilator builds only,
+so the own checks that run the model in Icarus (the four-state and scan
+shift simulations) do not make this check.
 
 ``scan_en`` is held at 0. ``scan_out`` is not checked, since it is not
 defined in functional use and a netlist drives it from the scan flops.
@@ -489,10 +505,11 @@ Mutants and coverage
 
 On this checkout,
 ``signoff run signoff/binner.toml --only lock,design,bench,coverage,mutants``
-catches 29 of the 30 mutants drawn over all modules (26 needed) and all 20
-drawn in control logic (14 needed), with 6 set aside by rule. The run on
-commit 58a45fe caught 28 and 20, and the first run 26 and 19. Survivors were
-answered by better tests. Near-diagonal segments whose major axis hangs on
+catches all 30 mutants drawn over all modules (26 needed) and all 20 drawn
+in control logic (14 needed), with 6 set aside by rule. The run on commit
+58a45fe caught 28 and 20, the first run 26 and 19, and the run before the
+bin word check 29 and 20. Survivors were answered by better tests.
+Near-diagonal segments whose major axis hangs on
 one bit of ``|dx|`` now catch the mutant of the ``x_major`` compare in
 ``primitive_assembly`` through the next segment's stipple phase, since a
 thin segment's box is the same along either axis. The master that keeps
@@ -505,21 +522,15 @@ enable stuck at 1, ``cfg_rdata`` copies the core's read data in every cycle
 and changes before ``cfg_ack`` rises, which the ``cfg_rdata`` rule catches
 in every run.
 
-=================================================  ===============================================
-Survivor                                           Why no test catches it
-=================================================  ===============================================
-bank 7's ``request_prim[13]`` inverted             The register feeds only the bank's own merge
-(``bin_bank.sv`` line 83)                          compare and the ``last`` field that it writes.
-                                                   ``START`` and every header dump clear each word
-                                                   (empty flag set) before its first append, so
-                                                   the inverted bit is stored and compared alike
-                                                   and no compare changes. An RTL copy with this
-                                                   mutant passes all twelve runs, including the
-                                                   bit 13 frame of ``test=prim_limit``, which
-                                                   catches a compare blind to bit 13. We take it
-                                                   as equivalent at the ports. Sign-off's proof
-                                                   leaves it undecided.
-=================================================  ===============================================
+Bank 7's ``request_prim[13]`` inverted (``bin_bank.sv`` line 83) survived
+every port-level test. The register feeds only the bank's merge compare and
+the ``last`` field that it writes, and ``START`` and every header dump clear
+each word (empty flag set) before its first append, so the inverted bit is
+stored and compared alike and no output changes. The primitive indices at
+and above 8,192 that reach every bank (``test=prim_limit``) did not kill
+it. The bin word check does, in every run that appends to bank 7: the word
+then holds the entry's primitive with bit 13 inverted (``test=primitives``,
+list write 3, slot 4544, ``02103`` against ``00103``).
 
 The same run gives a coverage of 99.78% of lines (916 of 918) and 99.44% of
 branches (352 of 354), against 90% each. Its list of what was not reached

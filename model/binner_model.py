@@ -310,10 +310,11 @@ class Binner:
             self.overflow = True
             self.drop_count = (self.drop_count + 1) & WORD_MASK
             return
-        address = (self.working["list_base"] + 4 * ((bin_of(tile) << cap) + state.fill)) & WORD_MASK
+        slot = (bin_of(tile) << cap) + state.fill
+        address = (self.working["list_base"] + 4 * slot) & WORD_MASK
         state.fill += 1
         self.entry_count = (self.entry_count + 1) & WORD_MASK
-        outputs.append(("write", address, entry))
+        outputs.append(("write", address, entry, slot))
 
     def end_frame(self, outputs):
         base = self.working["header_base"]

@@ -379,6 +379,26 @@ module binner_tb;
     end
   end
 
+  // Bin word check: the append behind each list entry must have written the entry's primitive index
+  // and stipple phase into the bin word's last and stipple fields (the bin state table of the
+  // specification). The bank macro models record every append they are written, under the entry's
+  // list slot; a slot's records are taken in order, so a slot that a later frame fills again keeps
+  // its place. The entry's own slot comes with its expected record.
+  task automatic check_bin_word(input int slot, input logic [31:0] data);
+    logic [28:0] word;
+    if (!bank_word_monitor::appends.exists(slot) || bank_word_monitor::appends[slot].size() == 0) begin
+      fail($sformatf("list write %0d: no append to list slot %0d was written to a bank macro",
+                     writes_seen, slot));
+      return;
+    end
+    word = bank_word_monitor::appends[slot].pop_front();
+    if (bank_word_monitor::appends[slot].size() == 0) bank_word_monitor::appends.delete(slot);
+    if (word != data[28:0]) begin
+      fail($sformatf("list write %0d: the bin word of slot %0d holds primitive %05x and stipple phase %03x, the entry %05x and %03x",
+                     writes_seen, slot, word[16:0], word[28:17], data[16:0], data[28:17]));
+    end
+  endtask
+
   // list-write checker
   task automatic check_slot(input logic [31:0] address, input logic [31:0] data);
     logic [127:0] record;
@@ -395,6 +415,7 @@ module binner_tb;
           fail($sformatf("list address %08x written twice in one frame", address));
         end
         frame_addresses[address] = 1'b1;
+        check_bin_word(int'(record[85:64]), data);
         if (record[119]) begin
           output_stamp[record[115:112]] = longint'(cycle);
         end
@@ -459,6 +480,8 @@ module binner_tb;
       expect_index = expect_index + 1;
       header_active = 1'b0;
       frame_addresses.delete();
+      // appends that the core reset cut off before their list writes
+      bank_word_monitor::appends.delete();
       resync_done = resync_request;
     end
 
@@ -999,6 +1022,9 @@ module binner_tb;
     cfg_rst_n = 1'b1;
     @(posedge clk);
     #(0.3);
+    // Until the reset synchronizer has filled, a bank may write its power-on pending word. None can
+    // while rst_n is still low, so what the macros recorded up to here is dropped.
+    bank_word_monitor::appends.delete();
     rst_n = 1'b1;
     set_lw_mode(READY_HIGH, 32'h1, 32'h0);
 
@@ -1083,6 +1109,10 @@ module binner_tb;
     wait_requests();
     repeat (200) @(posedge clk);
     if (lw_valid) fail("a list-write beat is left over");
+    if (bank_word_monitor::appends.size() != 0) begin
+      fail($sformatf("%0d list slots had an append written to a bank macro and no list write",
+                     bank_word_monitor::appends.size()));
+    end
     $display("%0d vertex beats, %0d list writes, %0d header words in %0d beats, %0d stall cycles, %0d register requests (%0d abandoned), %0d clk cycles",
              vertices_sent, writes_seen, headers_seen, beats_seen, stall_cycles, requests_done, requests_abandoned, cycle);
     $display("BENCH PASS");

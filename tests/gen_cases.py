@@ -112,7 +112,8 @@ class Case:
         indices = []
         for output in outputs:
             if output[0] == "write":
-                indices.append(self.expect(EXPECT_WRITE, output[1], output[2]))
+                # A write record carries the entry's list slot, b 2^CAP + n, in the alternative field.
+                indices.append(self.expect(EXPECT_WRITE, output[1], output[2], alternative=output[3]))
             else:
                 flags = 0
                 alternative = 0
