@@ -48,6 +48,10 @@ record-7   40cc20f  make signoff from    +38.4     0.0        +2.0      0       
                     a clean checkout
                     (SIGNOFF PASS),
                     release
+record-8   90d42d5  make signoff from    +33.0     0.0        +4.8      0         0      41,263      56.7       5,995
+                    a clean checkout
+                    (SIGNOFF PASS),
+                    release
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every
@@ -59,8 +63,8 @@ detailed routing. For the cts runs, WNS and hold are after the clock tree's
 timing repair (cts-1 and cts-3: before it, since the repair stopped), and
 hold is the worst of SS and FF. record-3 and record-4 give the figures
 after detailed routing, before the ECO; DRC there is the router's count.
-cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7, WNS and
-hold are the sign-off command's (hold: eco-1's shift mode at SS, record-7's worst over both modes and all corners), DRC is the deck's
+cts-6 read record-3's tree and has no row of its own. For eco-1, record-7 and record-8, WNS and
+hold are the sign-off command's (hold: eco-1's shift mode at SS, record-7's and record-8's worst over both modes and all corners), DRC is the deck's
 count and skew is read on the extracted final database. record-5's DRC is
 the router's count of markers left in the ECO. record-6, a clean checkout of
 316a46e, was stopped by hand in detailed routing once record-5's database

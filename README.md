@@ -8,75 +8,88 @@ covered 32x32 tile to that tile's bin list, writing the lists out on a
 ASAP7 stack (M1 to M7) at 1.0 GHz, with 19 SRAM macros, on a die of
 293.76 x 146.88 um.
 
-![routed layout](runs/record-7/route.png)
+![routed layout](runs/record-8/route.png)
 
-The routed block of run record-7 (signal layers M2 to M4): the 16 bank
+The routed block of run record-8 (signal layers M2 to M4): the 16 bank
 macros in two rows along the north and south edges, the input queue in the
 north-west corner, the output queue pair in the east, and the logic in the
 band between the rows.
 
 ## Targets
 
-Figures from run record-7: `make signoff` in a fresh clone of commit
-40cc20f with an empty build folder. It gave **SIGNOFF PASS** (29 checks
+Figures from run record-8: `make signoff` in a fresh clone of commit
+90d42d5 with an empty build folder. It gave **SIGNOFF PASS** (29 checks
 passed, 5 not applicable) and every own script passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +38.4 ps (func, SS), +377.6 ps (shift, SS) | record-7 |
-| Hold, functional | at SS and FF, 10 ps | +13.9 ps SS, +8.5 ps TT, +2.0 ps FF | record-7 |
-| Hold, scan shift | at SS and FF, 10 ps | +10.5 ps SS, +2.0 ps FF | record-7 |
-| Port registers | within 50 ps of the mean clock arrival | 21.0 ps at SS (571 registers) | record-7 |
-| Clock slew | at most 60 ps at TT | 40.3 ps | record-7 |
-| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 59.5 ps (extracted), insertion 396.3 ps mean | record-7 |
-| Throughput | at least 900 groups per kcycle | 969 | record-7 |
-| Latency | at most 20 cycles | 19 | record-7 |
-| Size | about 50,000 cells | 42,225 cells after synthesis, 51,158 placed | record-7 |
-| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-7 |
-| Static IR drop | at most 3% per rail | VDD 1.90%, VSS 2.18% from the bump feed points | record-7 |
-| Vt mix | SLVT at most 25% of cells | 0% | record-7 |
-| Layers | M1 to M7, nothing above | no net above M7 | record-7 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-7 |
-| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-7 |
-| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the floorplan check and the LEF check | record-7 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +33.0 ps (func, SS), +354.0 ps (shift, SS) | record-8 |
+| Hold, functional | at SS and FF, 10 ps | +13.6 ps SS, +8.5 ps TT, +5.0 ps FF | record-8 |
+| Hold, scan shift | at SS and FF, 10 ps | +4.8 ps SS, +5.0 ps FF | record-8 |
+| Port registers | within 50 ps of the mean clock arrival | 21.6 ps at SS (571 registers) | record-8 |
+| Clock slew | at most 60 ps at TT | 41.1 ps | record-8 |
+| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 56.7 ps (extracted), insertion 396.0 ps mean | record-8 |
+| Throughput | at least 900 groups per kcycle | 969 | record-8 |
+| Latency | at most 20 cycles | 19 | record-8 |
+| Size | about 50,000 cells | 42,225 cells after synthesis, 51,113 placed | record-8 |
+| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-8 |
+| Static IR drop | at most 3% per rail | VDD 1.90%, VSS 2.18% from the bump feed points | record-8 |
+| Vt mix | SLVT at most 25% of cells | 0% | record-8 |
+| Layers | M1 to M7, nothing above | no net above M7 | record-8 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-8 |
+| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-8 |
+| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the floorplan check and the LEF check | record-8 |
+| Testbench | mutants caught, coverage | 30 of 30 and 20 of 20 mutants, 99.78% of lines, 99.44% of branches | record-8 |
 
 Runs and their figures are in [runs/](runs/runs.rst), which gives the commit
-of each run. The excerpt of record-7's log is runs/record-7/excerpt.txt.
+of each run. The excerpt of record-8's log is runs/record-8/excerpt.txt.
 
 ## Status
 
 RTL freeze: the RTL of commit b11b1f8 is frozen.
 
 Closed: the floorplan at the frozen outline, a clock tree of our own
-(flow/cts.tcl: skew 59.5 ps and 6,043 hold buffers in record-7, against
+(flow/cts.tcl: skew 56.7 ps and 5,995 hold buffers in record-8, against
 172.9 ps and 8,341 in record-1), shift-mode hold, decap cells before
-detailed routing (58,219 cells, 13,356 um2), an ECO stage that routes each
-pass in a session of its own, the hand-off views with their three checks,
-and the integration notes. `signoff/pending` is empty.
+detailed routing (58,220 cells, 13,357 um2 in record-8), an ECO stage that
+routes each pass in a session of its own and retries a pass that the router
+stops on DRT-1231 (needed once in record-8), the hand-off views with their
+three checks, the integration notes, and every mutant of the draw (the
+testbench's bin word check catches bank 7's `request_prim[13]` inverted,
+the last survivor). `signoff/pending` is empty.
 
 Open:
 
-- One mutant survives the testbench: bank 7's `request_prim[13]` inverted
-  (rtl/bin_bank.sv, 29 of 30 caught). The tests added for it (primitive
-  indices at and above 8,192 in every bank) did not kill it, so it still
-  needs a better test.
-- The clock skew meets its 60 ps goal by 0.5 ps only.
-- The integration notes quote the final database of run eco-1, which
-  differs from record-7's by one ECO, and have not been brought to
-  record-7's figures.
+- The clock skew meets its 60 ps goal with a small margin, 3.3 ps in
+  record-8 and 0.5 ps in record-7. Two runs of the same RTL, flow and thread
+  count are not identical: the detailed placer's mirroring after the clock
+  tree's hold repair differed between record-7 and record-8, and the
+  figures differ by a few ps from there on.
+- The smallest timing margins are a few ps (shift hold +4.8 ps at SS,
+  functional hold +5.0 ps at FF), which a chip-level timing run with other
+  boundary parasitics has to confirm.
 - Not measured: dynamic drop, and the decap cells' leakage, which the
   kit's Liberty views do not hold. Every figure that rests on the fakeram
   macros is an estimate, since their timing view is typical only.
+- The bin word check of the testbench looks into the bank macro models and
+  runs in Verilator builds only. The own checks that use the models in
+  Icarus do not make it.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 40cc20f. From a fresh clone of it with an empty
-build folder (run record-7), `make signoff` gave SIGNOFF PASS with every
+Release 1.0.1 is commit 90d42d5. From a fresh clone of it with an empty
+build folder (run record-8), `make signoff` gave SIGNOFF PASS with every
 own script passing, `make views` built the hand-off views, and
 `signoff run signoff/binner.toml --release` gave SIGNOFF PASS with the
-release bars (runs/record-7/release_excerpt.txt). The open items above stay
-open in this release. The surviving mutant is a weakness of the testbench,
-not a sign-off failure.
+release bars (runs/record-8/release_excerpt.txt). runs/signoff.csv comes
+from `signoff run --record` on that build. It adds the testbench's bin word
+check to release 1.0 and changes neither the RTL nor the flow, but its
+layout differs from 1.0's in placement detail, so its views replace 1.0's.
+The items under Open are not sign-off failures, and nothing is pending.
+
+Release 1.0 is commit 40cc20f (run record-7, SIGNOFF PASS, release run
+passed, runs/record-7/release_excerpt.txt). It was released with one
+surviving mutant, which release 1.0.1 closes.
 
 ## Use
 
