@@ -10,25 +10,17 @@ scan shift mode at 100 MHz. What is seen at the ports and registers is
 specified in the Binner interface document, and the reasons behind the sizes
 and margins quoted here are in the Binner specification.
 
-The figures below come from the final database of run eco-1. That is the
-detail-routed database of run record-4 (``make signoff`` in a fresh clone of
-commit 22cfaad with an empty build folder) after the timing ECO, finished
-with fill, GDS and views and signed off in a scratch checkout of commit
-7768cca. Its sign-off failed only on shift-mode hold into three scan inputs,
-a miss that the committed flow has fixed since (see Open items). Figures
-that only the placed database gives are record-4's, and each table names its
-run and database. The pins and supply straps are the same in the placed and
-the final database, since the floorplan and the grid fix them.
-
-The released block is run record-7, ``make signoff`` in a fresh clone of
-commit 40cc20f, which gave SIGNOFF PASS with shift hold met. Its final
-database differs from eco-1's by the ECO's shift-mode buffers, and its
-main sign-off figures are within a few ps of the ones below: setup +38.4 ps
-at SS, worst hold +2.0 ps at FF, shift hold +10.5 ps at SS, clock pin slew
-40.3 ps at TT, the port register farthest from the mean 21.0 ps at SS, drop
-1.90% (VDD) and 2.18% (VSS), 130.0 mW at TT. The project's clock report
-reads 396.3 ps mean insertion and 59.5 ps skew at SS on it. The tables
-below have not been brought to record-7 yet.
+The figures below come from run record-8, ``make signoff`` in a fresh clone
+of commit 90d42d5 with an empty build folder on eight threads. It built the
+final database, the GDS and the views, and gave SIGNOFF PASS with every own
+check passing. ``make views`` and the release run of the sign-off command
+(``signoff run signoff/binner.toml --release``) then passed on the same
+build folder. Record-7 (commit 40cc20f) was the first sign-off from a clean
+checkout and release 1.0, and record-8 re-signed commit 90d42d5 as release 1.0.1, whose
+layout differs from record-7's in placement detail. Each table names its run
+and database. The only figures that record-8 did not produce are the flow's
+drop estimates on the placed database, which are still record-4's (see IR
+drop budget).
 
 Outline
 -------
@@ -36,12 +28,13 @@ Outline
 Coordinates are in um from the die's lower-left corner.
 
 =====================  ======================================================
-Item                   Record-4
+Item                   Record-8, final database
 =====================  ======================================================
-die                    293.76 x 146.88 um (43,148 um2), long side west to east
+die                    293.76 x 146.88 um (43,147 um2), long side west to east
 core                   289.44 x 142.56 um, 2.16 um inside the die on every side
-utilization            52% at detailed placement (21,310 um2 of instances,
-                       macros included)
+utilization            52% after the floorplan (21,310 um2 of instances,
+                       macros and tap cells included), 55% in the final
+                       database (22,788 um2, decap and filler cells aside)
 macros                 16 fakeram_256x64 (16.72 x 42 um) and 3 fakeram_256x128
                        (16.72 x 84 um)
 layers                 M1 to M7, signal pins on M4 and M5
@@ -61,7 +54,8 @@ and spreads it evenly over its span on the layer's track grid. Bits go in
 ascending order, so bit 0 of a bus is its southmost or westmost pin. Every
 pin is a 0.024 um wide rectangle reaching 0.2 um in from the die edge. West
 and east pins are on M4, north and south pins on M5. The tables give each
-pin's centre along its edge.
+pin's centre along its edge in record-8's final DEF, and record-8's LEF
+check found the abstract LEF's 537 signal pins at the same places.
 
 The vertex stream is on the west edge, M4, from y 8.364 to 57.948, 131 pins
 at a pitch of 0.336 or 0.384 um:
@@ -132,7 +126,8 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. M1 and M2
 carry the cell rails, M5 straps run north to south over the whole core and
 join the macros' M4 supply bars, and M6 (east to west) and M7 (north to
-south) form the top mesh. ``flow/pdn.tcl`` draws it:
+south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-8's final
+DEF holds these widths and pitches:
 
 ======  ==========  ==========  ==========================================
 Layer   Direction   Width (um)  Pitch of each net (um)
@@ -148,12 +143,13 @@ M7      vertical    0.544       7.2, halved to 3.6 west of the bank rows
 
 The chip's supply lands on the M7 straps, which the abstract LEF gives as
 the VDD and VSS pins. Each VSS strap runs 0.64 um west of its VDD strap,
-with 0.096 um between them. The VDD straps are centred at x = 4.8 + 3.6 k
-up to 48.0, then at x = 48.0 + 7.2 k up to 285.6, and the last one at
-289.2. The VDD straps run from y 4.528 to 141.872 and the VSS straps from
-y 3.888 to 141.232. Over the middle band the M6 and M7 straps take 18.4%
-and 18.3% of those layers' tracks, against the specification's 20%, which
-leaves room for the wide buses to cross.
+with 0.096 um between them. In record-8 the 47 VDD straps are centred at
+x = 4.8 + 3.6 k up to 48.0, then at x = 48.0 + 7.2 k up to 285.6, and the
+last one at 289.2. The VDD straps run from y 4.528 to 141.872 and the VSS
+straps from y 3.888 to 141.232. Over the middle band the M6 and M7 straps
+of record-8 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
+525 of 2,871), against the specification's 20%, which leaves room for the
+wide buses to cross.
 
 Bump feed points
 ~~~~~~~~~~~~~~~~
@@ -164,11 +160,14 @@ VSS bumps (i from 0 to 5, j from 0 to 2). Each bump lands on a 16 x 16 um
 footprint centred on its point, and every M7 strap of its net that crosses
 the footprint is fed there, on the footprint's centre line. These points are
 the sources of the sign-off drop analysis. ``flow/bump_sources.tcl`` finds
-them on the grid and ``signoff/bump_sources.toml`` holds them. Run on
-record-4's grid, the script gives the committed file unchanged.
+them on the grid and ``signoff/bump_sources.toml`` holds them. Record-8 did
+not run the script, but the M7 straps under each footprint in its final DEF
+are the ones that the committed file lists, and its sign-off fed the grid at
+the file's 54 VDD and 45 VSS points.
 
 =====  ==============================  ===================  ===========
 Net    Bump columns (x, um)            Straps under a bump  Feed points
+                                       (record-8)           (record-8)
 =====  ==============================  ===================  ===========
 VDD    12.5                            5                    15
 VDD    62.5, 112.5, 162.5              3                    27
@@ -197,24 +196,28 @@ and the bump landings.
 ==================================  ====  ==================  =================
 Analysis                            Rail  Block               Left for the chip
 ==================================  ====  ==================  =================
-sign-off, routed block              VDD   13.27 mV (1.90%)    7.73 mV
-sign-off, routed block              VSS   15.29 mV (2.18%)    5.71 mV
-flow estimate, placed block         VDD   18.06 mV (2.58%)    2.94 mV
-flow estimate, placed block         VSS   20.00 mV (2.86%)    1.00 mV
+sign-off, record-8 final database   VDD   13.27 mV (1.90%)    7.73 mV
+sign-off, record-8 final database   VSS   15.29 mV (2.18%)    5.71 mV
+flow estimate, record-4 placement   VDD   18.06 mV (2.58%)    2.94 mV
+flow estimate, record-4 placement   VSS   20.00 mV (2.86%)    1.00 mV
 ==================================  ====  ==================  =================
 
-The sign-off rows are the sign-off command's static drop at TT on eco-1's
+The sign-off rows are the sign-off command's static drop at TT on record-8's
 final database, with the block's power from the sustained workload on the
-final netlist. The estimate rows are the flow's own analysis
-(``flow/drop.tcl``, ``make drop``) on record-4's placed database, at TT with
-placement parasitics and the timer's default switching activity. Both count
-the specification's 3 and 5 mW for each macro (63 mW in all). Sign-off adds
-it to the macros' own Liberty power (54.6 mW in eco-1), while the estimate
-counts it in place of that power. Both feed the grid at the points above, 54
-for VDD and 45 for VSS.
+final netlist. The worst VDD point is at a clock buffer near the east end
+of the middle band (x 285.2, y 67.2), and the worst VSS point at the clock
+buffer of bank 4's macro near the north edge (x 165.6, y 144.7). The
+estimate rows are the flow's own analysis (``flow/drop.tcl``, ``make
+drop``) on record-4's placed database, at TT with placement parasitics and
+the timer's default switching activity. Record-8 did not run ``make drop``,
+so its build holds no estimate, and these two rows are record-4's. Both
+analyses count the specification's 3 and 5 mW for each macro (63 mW in
+all). Sign-off adds it to the macros' own Liberty power (54.6 mW in
+record-8), while the estimate counts it in place of that power. Both feed
+the grid at the points above, 54 for VDD and 45 for VSS.
 
 =========================================  ==========
-Power at TT, sign-off                      eco-1
+Power at TT, sign-off, final database      record-8
 =========================================  ==========
 block, sustained workload                  130.0 mW
 macros, Liberty power and the 63 mW        117.6 mW
@@ -240,38 +243,39 @@ the register tree, aimed 20 ps ahead of their registers.
 
 The chip's tree balances the block's clock pins against the insertion delays
 below. They come from the project's clock report (``flow/clock_report.tcl``)
-on eco-1's final database with its SPEF, over every register and macro clock
-pin, clock gates aside. The report gives late arrivals, with the
+on record-8's final database with its SPEF, over every register and macro
+clock pin, clock gates aside. The report gives late arrivals, with the
 constraints' 5% late derate.
 
 =============  ======  ======  ==========  ==========  ==========  ==========
 Clock          Corner  Pins    Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 =============  ======  ======  ==========  ==========  ==========  ==========
-``clk``        SS      7,185   360.6       396.1       419.0       58.4
-``clk``        TT      7,185   266.8       293.2       311.0       44.2
-``cfg_clk``    SS      80      161.6       163.3       165.4       3.8
-``cfg_clk``    TT      80      116.5       117.7       119.1       2.6
+``clk``        SS      7,185   361.7       396.0       418.4       56.7
+``clk``        TT      7,185   267.8       293.1       310.6       42.9
+``cfg_clk``    SS      80      161.6       163.3       165.3       3.8
+``cfg_clk``    TT      80      116.4       117.6       119.0       2.6
 =============  ======  ======  ==========  ==========  ==========  ==========
 
-The same report places the 572 registers on ``clk`` port paths from 22.3 ps
-before to 0.8 ps after that mean at SS (14.2 ps before to 1.4 ps after at
-TT), and the 77 on ``cfg_clk`` port paths within 2.1 ps of theirs. The
-largest clock pin slew at TT is 40.2 ps on ``clk`` and 10.8 ps on
-``cfg_clk``, against the specification's 60 ps. The sign-off figures of the
-same database are:
+The skew of ``clk`` at SS is 3.3 ps under the specification's goal of 60 ps
+(see Open items). The same report places the 572 registers on ``clk`` port
+paths from 22.9 ps before to 1.6 ps after that mean at SS (14.8 ps before to
+2.5 ps after at TT), and the 77 on ``cfg_clk`` port paths within 2.1 ps of
+theirs. The largest clock pin slew at TT is 41.1 ps on ``clk`` and 10.8 ps
+on ``cfg_clk``, against the specification's 60 ps. The sign-off
+figures of the same database are:
 
 ==============================================  ==================  ==========
-Figure (sign-off, final database)               eco-1               Limit
+Figure (sign-off, final database)               record-8            Limit
 ==============================================  ==================  ==========
-largest clock pin slew at TT                    40.2 ps             60 ps
-port register farthest from the mean arrival    20.9 ps early, SS   50 ps
+largest clock pin slew at TT                    41.1 ps             60 ps
+port register farthest from the mean arrival    21.6 ps early, SS   50 ps
 ==============================================  ==================  ==========
 
-The largest slew is at ``g_bank[15].u_bank.request_prim[15]_reg``. The
+The largest slew is at ``g_bank[8].u_bank.request_prim[14]_reg``. The
 farthest of the 571 port registers that sign-off counts on ``clk`` is
-``u_input_stage.vertex[40]_reg``, clocked at 345.3 ps against a mean of
-366.2 ps. The 76 on ``cfg_clk`` are within 2.4 ps of their mean at every
-corner.
+``u_input_stage.vertex[40]_reg``, clocked at 344.5 ps against a mean of
+366.1 ps at SS. At TT and FF the farthest is 14.0 and 11.0 ps from the mean.
+The 76 on ``cfg_clk`` are within 2.4 ps of their mean at every corner.
 
 The Liberty views give each clock pin a minimum and a maximum clock tree
 path of their own, which a timer or tree builder at the chip can take as
@@ -350,38 +354,38 @@ arrival. The constraints take the register clock pin nearest that mean as
 their reference, with its late arrival for maximum delays and its early
 arrival for minimum delays. The hand-off SDC generator
 (``flow/handoff_sdc.tcl``) measures these on the routed database and writes
-them to ``clock_arrival.txt`` in the views folder. In the views of eco-1,
-for the functional mode, in ps from the clock pin:
+them to ``clock_arrival.txt`` in the views folder. In the views of record-8,
+in ps from the clock pin:
 
 =============  ======  ==========  ================  ================
 Clock          Corner  Mean        Reference, early  Reference, late
 =============  ======  ==========  ================  ================
-``clk``        SS      366.2       335.2             397.2
-``clk``        TT      271.9       250.2             293.7
-``clk``        FF      220.5       204.3             236.7
-``cfg_clk``    SS      149.5       135.6             163.5
-``cfg_clk``    TT      108.3       98.8              117.7
-``cfg_clk``    FF      86.2        79.0              93.3
+``clk``        SS      366.1       335.1             397.1
+``clk``        TT      271.8       250.2             293.4
+``clk``        FF      220.4       203.8             237.0
+``cfg_clk``    SS      149.5       135.5             163.4
+``cfg_clk``    TT      108.2       98.8              117.7
+``cfg_clk``    FF      86.1        78.9              93.3
 =============  ======  ==========  ================  ================
 
-At SS, for example, the vertex inputs' ``-max`` in the hand-off SDC is
-450 + 397.2 = 847.2 ps from the ``clk`` pin. The mean of the clock report
-above is higher, since it counts late arrivals only.
+At SS, for example, the reference of ``clk`` is
+``u_edge_setup.band_level_5[51]_reg``, and the vertex inputs' ``-max`` in
+the hand-off SDC is 450 + 397.1 = 847.1 ps from the ``clk`` pin. The
+mean of the clock report above is higher, since it counts late arrivals
+only.
 
-The committed flow chooses the shift-mode reference as in the functional
-mode, from all registers, as sign-off does, so the shift mode's figures are
-the ones in the table. The views of eco-1 were written before that change.
-Their sessions set the clock gates' test enable only after reading the
-constraints, so no clock passed a gate while the reference was chosen, and
-their shift rows take it from the ungated registers alone. For ``clk`` at SS
-that is ``g_bank[14].u_bank.result_dropped_reg`` at 353.1 ps early and 406.0
-ps late, whose early arrival is 17.9 ps after the functional reference's.
-The ``clk`` inputs' minimum delays in eco-1's ``binner_shift_SS.sdc`` are
-therefore 17.9 ps too large, which hides the hold miss under Open items.
+The flow chooses the shift-mode reference as in the functional mode, from
+all registers, as sign-off does. In record-8's ``clock_arrival.txt`` the
+shift rows are the same as the functional rows above, with the same
+reference pin for each clock and corner, so the table serves both modes.
+Record-8's check of the hand-off SDC (``make view-sdc``) found its worst
+setup and hold slacks, over the whole block and on the input and output
+paths, within 0.05 ps of the project's constraints in both modes at every
+corner.
 
 The sign-off command holds every register on a port path within 50 ps (5%
 of the period) of the mean at every corner. The register farthest from it
-in eco-1 is given with the clock figures above.
+in record-8 is given with the clock figures above.
 
 Modes and constraints
 ---------------------
@@ -418,15 +422,16 @@ Scan
 
 Scan is full scan with muxed scan flops, stitched after placement, so the
 order of the flops in a chain belongs to this layout and changes with any
-new placement. Each chain holds the flops of one clock. Record-4 has 32
-chains:
+new placement. Each chain holds the flops of one clock. Record-8's final
+database has 32 chains, as ``make scan-sim`` traced them:
 
-=========  ===========  ======  =============
-Chains     Clock        Count   Flops a chain
-=========  ===========  ======  =============
-0 to 30    ``clk``      31      231 or 232
-31         ``cfg_clk``  1       80
-=========  ===========  ======  =============
+========================  ===========  ======  =============  ===============
+Chains                    Clock        Count   Flops a chain  Data out
+========================  ===========  ======  =============  ===============
+0, 10, 19, 27, 30         ``clk``      5       232            unchanged
+the other 26 of 0 to 30   ``clk``      26      231            inverted
+31                        ``cfg_clk``  1       80             unchanged
+========================  ===========  ======  =============  ===============
 
 That is 7,246 flops. The longest chain has 232, which sets the shift length,
 against the specification's limit of 400. Chain ``i`` runs from
@@ -441,18 +446,16 @@ for each flop and each inverter on its path. ``make scan-sim``
 (``checks/scan_netlist.tcl`` and ``checks/scan_sim.tcl``) traces every
 chain in a database, writes each chain's clock, length and inversion to
 ``build/checks/scan/chains.txt``, and shifts every chain in simulation.
-On record-4's detail-routed database chains 0, 10, 19, 27, 30 and 31 pass
-their data through unchanged and the other 26 invert it.
+The last column of the chain table above is that inversion. In record-8
+the checks ran on the final database, with the ECO's hold buffers on the
+scan inputs in place.
 
 ======================================  =============================================
-Check                                   Record-4, detail-routed database
+Check                                   Record-8, final database
 ======================================  =============================================
 chain structure                         PASS, 32 chains, 7,246 flops, longest 232
 shift simulation of every chain         PASS, 32 chains without a mismatch
 ======================================  =============================================
-
-The scan checks were not run on eco-1's final database, whose ECO put hold
-buffers into some chains.
 
 SRAMs
 -----
@@ -474,10 +477,13 @@ fakeram_256x128     3      16.72 x 84        input queue, output queue A and B
 
 The typical view is used at SS and FF too, with a 10% derate, so every
 figure that rests on the macros is an estimate. That covers the slack of
-every path into or out of a macro (the bank's read, forward and increment
-into the pending-write register is the tightest path of the block), the
-clock skew, which counts the macros' clock pins, and the power and IR drop,
-whose macro power is the specification's and not the model's.
+every path into or out of a macro, such as the bank's read, forward and
+increment into the pending-write register, which the specification takes as
+the tightest path. It also covers the clock skew, which counts the macros'
+clock pins, and the power and IR drop, whose macro power is the
+specification's and not the model's. The worst setup path of record-8 at SS
+(+33.0 ps, from the coverage walker's ``walk_y[1]_reg`` to the enable of
+edge setup's product clock gate) touches no macro.
 
 Production memories replace the fakeram macros inside the wrappers
 ``rtl/sram_256x64.sv`` and ``rtl/sram_256x128.sv``, the only modules that
@@ -517,11 +523,34 @@ corners loaded every view takes the slow corner's clock-to-output. Paths
 between registers inside the block are not in the views. The block's
 sign-off covers them.
 
+Two things are missing from the views. Each arc holds one clock-to-output
+delay, the late one, so a hold check at an output reads too much slack
+through the view. And the views carry no on-chip variation. Record-8's view
+check (``make view-liberty``) compared each view with the flat routed block
+at its corner on sampled ports of every interface. Input setup and hold and
+output setup agreed within 0.32 ps at every corner. The two missing parts
+gave the view the following extra slack, the worst over the vertex and list
+interfaces:
+
+=======  ==============================  ==================================
+Corner   Output hold (ps)                Port paths with the 5% derate (ps)
+=======  ==============================  ==================================
+SS       +241.2 (``lw_data[255]``)       +24.1 (``vtx_tvalid`` hold)
+TT       +169.2 (``lw_keep[3]``)         +18.0 (``vtx_tlast`` hold)
+FF       +133.9 (``lw_keep[3]``)         +14.4 (``vtx_tvalid`` setup)
+=======  ==============================  ==================================
+
+The register port's figures are smaller, at most +27.4 and +12.3 ps at SS.
+Hold at the block's outputs, and any path at the pins whose margin is
+smaller than the right-hand column, should therefore be timed with the
+hand-off SDC on the block's netlist and SPEF rather than through the views.
+
 Views
 -----
 
 ``make views`` runs the flow from the technology set-up to the GDS and
-writes the hand-off views into ``build/flow/views``:
+writes the hand-off views into ``build/flow/views``. Record-8's views folder
+holds these files:
 
 ==============================  ===============================================
 File                            Contents
@@ -552,60 +581,88 @@ OpenROAD-flow-scripts (its asap7 platform is read at build time and nothing
 of it is copied into the repository), and run ``make views``. ``make
 signoff`` builds the same views and then runs the sign-off.
 
-=================================================  ========  ============
-Build step                                         Run       Time
-=================================================  ========  ============
-synthesis to detailed route, eight threads         record-4  2,669 s
-timing ECO, final database, GDS and views          eco-1     not measured
-=================================================  ========  ============
+The times of record-8's steps, on eight threads, are below. The flow's
+stages are timed in ``build/flow/logs/runtimes.txt``. That file does not
+time the GDS and the views, so their time is read from the times at which
+their log files were written, and the whole run from the dates in the run
+log.
 
-Eco-1 ran the ECO in separate sessions on six threads, and its logs give no
-time for the stages after it, so the time of these steps in one ``make`` run
-is not known yet.
+=====================================================  ========  ==========
+Build step                                             Run       Time
+=====================================================  ========  ==========
+synthesis to detailed route                            record-8  2,374 s
+timing ECO, four passes, each routed on its own        record-8  2,252 s
+final database (fillers and extraction)                record-8  65 s
+GDS and views                                          record-8  about 330 s
+whole ``make signoff`` (flow, views, testbench, clock  record-8  6,149 s
+report, ``signoff run``, ``make checks``)
+=====================================================  ========  ==========
+
+Detailed routing (1,544 s) and the ECO take most of the flow's time. In
+record-8's first functional ECO pass the router stopped once on DRT-1231,
+since the pin ``u_input_queue.buffer[127]_reg/SE`` had no access point. The
+flow's retry from the saved ECO database removed the wire of that pin's net
+and routed the block clean. The second functional and shift passes still
+found a worst hold slack at FF of -3.0 and -3.7 ps, added four and one hold
+buffers and were routed again. In record-7 the second passes had nothing to
+fix. The stopped route (about 200 s) and these two routes (about 470 s each,
+from the times of their logs) account for most of the 1,201 s by which
+record-8's ECO exceeds record-7's 1,051 s.
 
 Open items
 ----------
 
-The design is not signed off. The pending list, ``signoff/pending``, is
-empty, so every miss fails a sign-off run. The sign-off of eco-1 failed on
-one check:
+Record-8 is signed off. The pending list, ``signoff/pending``, is empty, so
+any miss fails a sign-off run.
 
 =================================================  ==========================
-Sign-off of eco-1                                  Result
+Run record-8                                       Result
 =================================================  ==========================
-``signoff run`` verdict                            SIGNOFF FAIL, slack fails,
-                                                   27 checks pass, 6 have
-                                                   nothing to judge
-own scripts (``make checks``)                      not run
+``signoff run`` verdict                            SIGNOFF PASS, 29 checks
+                                                   pass, 5 have nothing to
+                                                   judge
+own scripts (``make checks``)                      every one passes
+``make views``                                     passes
+``signoff run signoff/binner.toml --release``      SIGNOFF PASS, 29 checks
+                                                   pass, 5 have nothing to
+                                                   judge
 =================================================  ==========================
 
-The slack check failed on shift-mode hold, on 3 of 16,060 endpoints at SS
-and 1 at TT. Each path runs from a scan input through its input buffer to
-the scan input of its chain's first flop:
+The five checks without anything to judge are frozen, antenna, rebuilt,
+levels and faults. The own scripts are the scan structure and shift
+simulation, the four-state reset run, the targets, and the checks of the
+LEF, Liberty and SDC views.
 
-==================  ========  ========  ==========================================
-Scan input          SS (ps)   TT (ps)   First flop
-==================  ========  ========  ==========================================
-``scan_in[20]``     -8.3      -0.6      ``u_edge_setup.band_level_1[12]_reg``
-``scan_in[5]``      -5.3      met       ``g_bank[13].u_bank.pending_data[12]_reg``
-``scan_in[16]``     -1.7      met       ``u_expander.out_quad[14]_reg``
-==================  ========  ========  ==========================================
+The following stay open or unmeasured in record-8:
 
-Until a run meets them, the chip's path into each of these inputs must add
-the shortfall to the budget's zero minimum delay, or shifting can fail
-there. The ECO of eco-1 repaired shift-mode hold against a reference
-register that the flow then chose from the ungated registers alone (see Port
-budgets), and it read the ``scan_in[20]`` path at +5 ps. The committed flow
-sets the clock gates' test enable before it reads the constraints, so the
-ECO repairs against the reference that sign-off takes. No clean-checkout run
-has confirmed the fix yet, and the miss stays open until one does.
-
-The pending list held four rows of run record-2 before, shift-mode hold
-among them. Of the other three, port register skew and clock pin slew pass
-in eco-1's sign-off (20.9 ps against 50 ps and 40.2 ps against 60 ps), and
-the die now has the frozen outline of 293.76 x 146.88 um, whose size goals
-pass in sign-off.
-
-Until a run is signed off, the views are those of eco-1 and the shift hold
-miss above is the block's known limit at its pins. Their shift-mode SDC
-counts from the older reference, as Port budgets says.
+* The skew of ``clk`` at SS is 56.7 ps against the specification's goal
+  of 60 ps. Record-7, from the same flow and RTL, gave 59.5 ps, so the
+  3.3 ps left moves with the detail of the placement.
+* The smallest timing margin of the block is the shift-mode hold at SS,
+  +4.8 ps, from ``scan_in[17]`` into ``u_edge_setup.product_q[23]_reg/SI``.
+  The worst functional hold is +5.0 ps at FF, from
+  ``g_bank[13].u_bank.request_prim[7]_reg`` into
+  ``g_bank[12].u_bank.pending_data[42]_reg/SI``, and the same path is the
+  shift mode's worst hold at FF. At the pins the smallest functional hold
+  margin at FF is +5.25 ps on the inputs (record-8's SDC check of the
+  views). A chip-level flat timing run, with other parasitics, drivers and
+  loads at the boundary, can take a few ps of these margins, so the chip's
+  own run has to show that they hold there.
+* Dynamic drop was not measured. The leakage of the decap cells is not
+  counted in the power, since the kit's Liberty files hold no decap cell.
+  The sign-off power also leaves out glitch power, as its activity comes
+  from a simulation without cell delays.
+* Every figure that rests on the fakeram macros is an estimate, since
+  their Liberty view is typical only (see SRAMs). Neither of the two hold
+  paths above touches a macro.
+* The Liberty views give only the late clock-to-output of each arc and
+  carry no on-chip variation. Record-8's view check puts the difference at
+  up to +241.2 ps of output hold and +24.1 ps with the derate (see Using
+  the Liberty views).
+* The hand-off SDC generator, ``flow/handoff_sdc.tcl``, takes the
+  reference register from ``::clock_arrival::chosen``, an array inside the
+  sign-off command's ``/opt/signoff/sdc.tcl`` that the command's help does
+  not describe. A new version of the command can change it. The generator
+  stops with an error when the array names no reference pin, and the SDC
+  check of the views (``make view-sdc``, part of every ``make signoff``)
+  compares the written SDC with the project's constraints.

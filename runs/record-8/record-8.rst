@@ -38,8 +38,11 @@ error that record-5 met:
 
 The stage's retry took the saved ECO database, destroyed that net's wire and
 routed the pass again in a new session, which ended with 0 violations. This
-is the first clean-checkout run in which the retry was needed, and it is
-why the ECO took 2,252 s against record-7's 1,051 s.
+is the first clean-checkout run in which the retry was needed. The stopped
+attempt cost about 200 s (from its log's times). Most of the ECO's 2,252 s,
+against record-7's 1,051 s, went to the two second passes, which still found
+hold misses at FF here and were routed again, about 470 s each, where
+record-7's second passes had nothing to fix.
 
 =====================  ==================  ==================  ===========
 Pass                   Before (ps)         After (ps)          Cells added
