@@ -71,7 +71,7 @@ proc time_design {} {
   sta::set_gated_clk_checks_enabled 1
 }
 
-foreach path [list $sdc $slew_table $view_dir/binner.v $view_dir/binner_$corner.lib] {
+foreach path [list $sdc $slew_table $view_dir/binner.v $view_dir/binner_$corner.lib $view_dir/binner_${corner}_early.lib] {
   if {![file readable $path]} { fail "cannot read $path" }
 }
 
@@ -148,7 +148,8 @@ lappend text "  binner u_binner ([join [lmap name $names { format ".%s(%s)" $nam
 write_text $wrapper [join $text \n]
 
 foreach path [lsort [glob $tech_dir/lib/$corner/*.lib $tech_dir/lib/macro/*.lib]] { read_liberty $path }
-read_liberty $view_dir/binner_$corner.lib
+read_liberty -max $view_dir/binner_$corner.lib
+read_liberty -min $view_dir/binner_${corner}_early.lib
 read_verilog $wrapper
 link_design binner_wrapper
 
@@ -195,10 +196,10 @@ proc worst_difference {model flat derate interface items} {
   return [list $worst $where $missing]
 }
 
-# The view holds nominal arcs and one clock-to-output delay, the late one,
-# for both edges of the check. Judged: input setup and hold and the output
-# delay without derates. Reported: the output's early delay, and what the
-# 5% derate adds on the flat design that the view does not carry.
+# The views hold nominal arcs, the late clock-to-output in the view read
+# with -max and the early one in the view read with -min. Judged: setup and
+# hold at the sampled inputs and outputs without derates. Reported: what the
+# 5% derate adds on the flat design that the views do not carry.
 set flat {}
 foreach line [split [string trim [read_text $figures]] \n] {
   dict set flat [lrange $line 0 end-1] [lindex $line end]
@@ -212,14 +213,12 @@ foreach {derate model} [list derated $derated nominal $nominal] {
   dict for {key slack} $model { lappend lines [list $derate {*}$key $slack [dict get $flat [list $derate {*}$key]]] }
 }
 foreach {interface inputs outputs} $samples {
-  lassign [worst_difference $nominal $flat nominal $interface {{input setup} {input hold} {output setup}}] worst where missing
+  lassign [worst_difference $nominal $flat nominal $interface {{input setup} {input hold} {output setup} {output hold}}] worst where missing
   set verdict [expr {abs($worst) <= $tolerance && ![llength $missing] ? "PASS" : "FAIL"}]
   lappend results $verdict
   puts [format "%-6s %-17s worst difference %+.2f ps, at most %s (%s)%s" $verdict $corner/$interface $worst $tolerance $where \
     [expr {[llength $missing] ? ", timed on one side only: [lrange $missing 0 3]" : ""}]]
-  lassign [worst_difference $nominal $flat nominal $interface {{output hold}}] worst where
-  puts [format "REPORT %-17s output hold through the view's late clock-to-output %+.2f ps (%s)" $corner/$interface $worst $where]
-  lassign [worst_difference $derated $flat derated $interface {{input setup} {input hold} {output setup}}] worst where
+  lassign [worst_difference $derated $flat derated $interface {{input setup} {input hold} {output setup} {output hold}}] worst where
   puts [format "REPORT %-17s with the 5%% derate on both sides %+.2f ps (%s)" $corner/$interface $worst $where]
 }
 

@@ -349,7 +349,6 @@ repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 40 -verbo
 
 # legalization
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 require_supplies

@@ -5,6 +5,14 @@ source [file join [file dirname [info script]] common.tcl]
 # its own. Only shift paths (scan inputs, QN to the next SI) are new here; the
 # functional paths were repaired with the tree.
 read_checkpoint 8_cts
+
+# cell mirroring
+# optimize_mirroring at the end of the tree's session, after its repairs,
+# mirrored a few cells more or fewer from run to run at one thread count and
+# on the same placement. On a database just read it repeats exactly, so it
+# runs here, ahead of everything else.
+optimize_mirroring
+
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach file [liberty_files $name] { read_liberty -corner $corner $file }

@@ -42,6 +42,52 @@ read_spef $spef
 write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
 puts "wrote $views/${design_top}_$corner.lib"
 
+# early Liberty model
+# write_timing_model gives each output one clock-to-output delay, the late
+# one, which hides hold misses at the chip's registers behind the outputs.
+# The early view, for read_liberty -min, takes each output's arcs lowered by
+# the gap between its late and its early arrival, measured without derates.
+unset_timing_derate
+unset_path_exceptions -to [get_ports scan_out*]
+set gaps {}
+foreach port [all_outputs] {
+  set name [get_full_name $port]
+  foreach {edge option} {rise -rise_to fall -fall_to} {
+    set arrivals {}
+    foreach side {max min} {
+      foreach path [find_timing_paths $option $port -path_delay $side -unconstrained -group_path_count 1 -endpoint_path_count 1] {
+        lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+      }
+    }
+    if {[llength $arrivals] == 2} { dict set gaps $name $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}] }
+  }
+}
+
+set channel [open $views/${design_top}_$corner.lib]
+set early {}
+set type ""
+set table ""
+set arcs 0
+set lowered 0
+foreach line [split [string trimright [read $channel]] \n] {
+  if {[regexp {^library \((\S+)\) \{$} $line -> name]} { set line "library (${name}_early) \{" }
+  if {[regexp {^\s+pin\("(.+)"\) \{$} $line -> pin]} { set type "" }
+  if {[regexp {^\s+timing_type : (\w+);$} $line -> type] && $type in {rising_edge falling_edge}} { incr arcs }
+  regexp {^\s+(\w+)\((template_\d+|scalar)\) \{$} $line -> table
+  if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall} && [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} {
+    set edge [string range $table 5 end]
+    if {![dict exists $gaps $pin $edge]} { error "early view: no early and late arrival at $pin ($edge)" }
+    set gap [dict get $gaps $pin $edge]
+    set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value - $gap}] }] ,]$tail
+    incr lowered
+  }
+  lappend early $line
+}
+close $channel
+if {!$arcs || $lowered != 2 * $arcs} { error "early view: $lowered delay tables lowered for $arcs clock-to-output arcs" }
+write_report $views/${design_top}_${corner}_early.lib [join $early \n]
+puts "wrote $views/${design_top}_${corner}_early.lib, $arcs clock-to-output arcs lowered"
+
 # abstract LEF, written once
 # The supply pins keep only their straps on the top layer, where the chip's
 # grid lands. Their rails, lower straps and vias lie under the full-area

@@ -87,7 +87,7 @@ expect_failure "outline, netlist before scan" "is not after scan" $work/outline.
 views=${VIEW_DIR:-$flow/views}
 view_env="FLOW_BUILD=$flow THREADS=$threads TECH_DIR=$flow/tech"
 mkdir -p $work/views
-for file in binner.v binner.spef binner_func_SS.sdc binner_SS.lib binner_FF.lib; do
+for file in binner.v binner.spef binner_func_SS.sdc binner_SS.lib binner_SS_early.lib binner_FF.lib; do
   ln -sf $(realpath $views/$file) $work/views/$file
 done
 
@@ -106,6 +106,12 @@ ln -sf $(realpath $views/binner_FF.lib) $work/views/binner_SS.lib
 liberty_env="$view_env VIEW_DIR=$work/views CHECK_WORK=$work/view_liberty SLEW_DIR=$flow/reports/views PORT_TOLERANCE=$PORT_TOLERANCE CORNER=SS"
 if env $liberty_env ROLE=flat $openroad checks/view_liberty.tcl > $work/view_liberty_flat.log 2>&1; then
   expect_failure "view-liberty, the FF view as the SS one" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty.log \
+    env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
+  # the late view read for early delays too, as write_timing_model gives it
+  rm -f $work/views/binner_SS.lib $work/views/binner_SS_early.lib
+  ln -s $(realpath $views/binner_SS.lib) $work/views/binner_SS.lib
+  sed 's/^library (binner_SS) {/library (binner_SS_early) {/' $views/binner_SS.lib > $work/views/binner_SS_early.lib
+  expect_failure "view-liberty, the late view as the early one" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty_early.log \
     env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
 else
   echo "FAIL view-liberty: the flat session did not run, see $work/view_liberty_flat.log"
