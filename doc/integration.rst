@@ -10,15 +10,17 @@ scan shift mode at 100 MHz. What is seen at the ports and registers is
 specified in the Binner interface document, and the reasons behind the sizes
 and margins quoted here are in the Binner specification.
 
-The figures below come from run record-8, ``make signoff`` in a fresh clone
-of commit 90d42d5 with an empty build folder on eight threads. It built the
+The figures below come from run record-9, ``make signoff`` in a fresh clone
+of commit 31ba1a0 with an empty build folder on eight threads. It built the
 final database, the GDS and the views, and gave SIGNOFF PASS with every own
 check passing. ``make views`` and the release run of the sign-off command
 (``signoff run signoff/binner.toml --release``) then passed on the same
 build folder. Record-7 (commit 40cc20f) was the first sign-off from a clean
-checkout and release 1.0, and record-8 re-signed commit 90d42d5 as release 1.0.1, whose
-layout differs from record-7's in placement detail. Each table names its run
-and database. The only figures that record-8 did not produce are the flow's
+checkout and release 1.0, record-8 (commit 90d42d5) was release 1.0.1, and
+record-9 is release 1.0.2, whose layout differs from record-8's in placement
+detail. A second clean build of commit 31ba1a0 gave the same databases,
+views and GDS. Each table names its run and database. The only figures that
+record-9 did not produce are the flow's
 drop estimates on the placed database, which are still record-4's (see IR
 drop budget).
 
@@ -28,7 +30,7 @@ Outline
 Coordinates are in um from the die's lower-left corner.
 
 =====================  ======================================================
-Item                   Record-8, final database
+Item                   Record-9, final database
 =====================  ======================================================
 die                    293.76 x 146.88 um (43,147 um2), long side west to east
 core                   289.44 x 142.56 um, 2.16 um inside the die on every side
@@ -54,7 +56,7 @@ and spreads it evenly over its span on the layer's track grid. Bits go in
 ascending order, so bit 0 of a bus is its southmost or westmost pin. Every
 pin is a 0.024 um wide rectangle reaching 0.2 um in from the die edge. West
 and east pins are on M4, north and south pins on M5. The tables give each
-pin's centre along its edge in record-8's final DEF, and record-8's LEF
+pin's centre along its edge in record-9's final DEF, and record-9's LEF
 check found the abstract LEF's 537 signal pins at the same places.
 
 The vertex stream is on the west edge, M4, from y 8.364 to 57.948, 131 pins
@@ -126,7 +128,7 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. M1 and M2
 carry the cell rails, M5 straps run north to south over the whole core and
 join the macros' M4 supply bars, and M6 (east to west) and M7 (north to
-south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-8's final
+south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-9's final
 DEF holds these widths and pitches:
 
 ======  ==========  ==========  ==========================================
@@ -143,11 +145,11 @@ M7      vertical    0.544       7.2, halved to 3.6 west of the bank rows
 
 The chip's supply lands on the M7 straps, which the abstract LEF gives as
 the VDD and VSS pins. Each VSS strap runs 0.64 um west of its VDD strap,
-with 0.096 um between them. In record-8 the 47 VDD straps are centred at
+with 0.096 um between them. In record-9 the 47 VDD straps are centred at
 x = 4.8 + 3.6 k up to 48.0, then at x = 48.0 + 7.2 k up to 285.6, and the
 last one at 289.2. The VDD straps run from y 4.528 to 141.872 and the VSS
 straps from y 3.888 to 141.232. Over the middle band the M6 and M7 straps
-of record-8 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
+of record-9 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
 525 of 2,871), against the specification's 20%, which leaves room for the
 wide buses to cross.
 
@@ -160,14 +162,14 @@ VSS bumps (i from 0 to 5, j from 0 to 2). Each bump lands on a 16 x 16 um
 footprint centred on its point, and every M7 strap of its net that crosses
 the footprint is fed there, on the footprint's centre line. These points are
 the sources of the sign-off drop analysis. ``flow/bump_sources.tcl`` finds
-them on the grid and ``signoff/bump_sources.toml`` holds them. Record-8 did
+them on the grid and ``signoff/bump_sources.toml`` holds them. Record-9 did
 not run the script, but the M7 straps under each footprint in its final DEF
 are the ones that the committed file lists, and its sign-off fed the grid at
 the file's 54 VDD and 45 VSS points.
 
 =====  ==============================  ===================  ===========
 Net    Bump columns (x, um)            Straps under a bump  Feed points
-                                       (record-8)           (record-8)
+                                       (record-9)           (record-9)
 =====  ==============================  ===================  ===========
 VDD    12.5                            5                    15
 VDD    62.5, 112.5, 162.5              3                    27
@@ -196,28 +198,28 @@ and the bump landings.
 ==================================  ====  ==================  =================
 Analysis                            Rail  Block               Left for the chip
 ==================================  ====  ==================  =================
-sign-off, record-8 final database   VDD   13.27 mV (1.90%)    7.73 mV
-sign-off, record-8 final database   VSS   15.29 mV (2.18%)    5.71 mV
+sign-off, record-9 final database   VDD   13.28 mV (1.90%)    7.72 mV
+sign-off, record-9 final database   VSS   15.29 mV (2.18%)    5.71 mV
 flow estimate, record-4 placement   VDD   18.06 mV (2.58%)    2.94 mV
 flow estimate, record-4 placement   VSS   20.00 mV (2.86%)    1.00 mV
 ==================================  ====  ==================  =================
 
-The sign-off rows are the sign-off command's static drop at TT on record-8's
+The sign-off rows are the sign-off command's static drop at TT on record-9's
 final database, with the block's power from the sustained workload on the
 final netlist. The worst VDD point is at a clock buffer near the east end
 of the middle band (x 285.2, y 67.2), and the worst VSS point at the clock
 buffer of bank 4's macro near the north edge (x 165.6, y 144.7). The
 estimate rows are the flow's own analysis (``flow/drop.tcl``, ``make
 drop``) on record-4's placed database, at TT with placement parasitics and
-the timer's default switching activity. Record-8 did not run ``make drop``,
+the timer's default switching activity. Record-9 did not run ``make drop``,
 so its build holds no estimate, and these two rows are record-4's. Both
 analyses count the specification's 3 and 5 mW for each macro (63 mW in
 all). Sign-off adds it to the macros' own Liberty power (54.6 mW in
-record-8), while the estimate counts it in place of that power. Both feed
+record-9), while the estimate counts it in place of that power. Both feed
 the grid at the points above, 54 for VDD and 45 for VSS.
 
 =========================================  ==========
-Power at TT, sign-off, final database      record-8
+Power at TT, sign-off, final database      record-9
 =========================================  ==========
 block, sustained workload                  130.0 mW
 macros, Liberty power and the 63 mW        117.6 mW
@@ -243,38 +245,38 @@ the register tree, aimed 20 ps ahead of their registers.
 
 The chip's tree balances the block's clock pins against the insertion delays
 below. They come from the project's clock report (``flow/clock_report.tcl``)
-on record-8's final database with its SPEF, over every register and macro
+on record-9's final database with its SPEF, over every register and macro
 clock pin, clock gates aside. The report gives late arrivals, with the
 constraints' 5% late derate.
 
 =============  ======  ======  ==========  ==========  ==========  ==========
 Clock          Corner  Pins    Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 =============  ======  ======  ==========  ==========  ==========  ==========
-``clk``        SS      7,185   361.7       396.0       418.4       56.7
-``clk``        TT      7,185   267.8       293.1       310.6       42.9
-``cfg_clk``    SS      80      161.6       163.3       165.3       3.8
-``cfg_clk``    TT      80      116.4       117.6       119.0       2.6
+``clk``        SS      7,185   360.0       395.7       417.5       57.5
+``clk``        TT      7,185   266.4       292.9       310.6       44.2
+``cfg_clk``    SS      80      161.5       163.2       165.3       3.8
+``cfg_clk``    TT      80      116.5       117.7       119.1       2.7
 =============  ======  ======  ==========  ==========  ==========  ==========
 
-The skew of ``clk`` at SS is 3.3 ps under the specification's goal of 60 ps
+The skew of ``clk`` at SS is 2.5 ps under the specification's goal of 60 ps
 (see Open items). The same report places the 572 registers on ``clk`` port
-paths from 22.9 ps before to 1.6 ps after that mean at SS (14.8 ps before to
-2.5 ps after at TT), and the 77 on ``cfg_clk`` port paths within 2.1 ps of
-theirs. The largest clock pin slew at TT is 41.1 ps on ``clk`` and 10.8 ps
+paths from 22.8 ps before to 1.5 ps after that mean at SS (14.7 ps before to
+2.2 ps after at TT), and the 77 on ``cfg_clk`` port paths within 2.1 ps of
+theirs. The largest clock pin slew at TT is 40.7 ps on ``clk`` and 10.9 ps
 on ``cfg_clk``, against the specification's 60 ps. The sign-off
 figures of the same database are:
 
 ==============================================  ==================  ==========
-Figure (sign-off, final database)               record-8            Limit
+Figure (sign-off, final database)               record-9            Limit
 ==============================================  ==================  ==========
-largest clock pin slew at TT                    41.1 ps             60 ps
-port register farthest from the mean arrival    21.6 ps early, SS   50 ps
+largest clock pin slew at TT                    40.7 ps             60 ps
+port register farthest from the mean arrival    21.5 ps early, SS   50 ps
 ==============================================  ==================  ==========
 
-The largest slew is at ``g_bank[8].u_bank.request_prim[14]_reg``. The
-farthest of the 571 port registers that sign-off counts on ``clk`` is
-``u_input_stage.vertex[40]_reg``, clocked at 344.5 ps against a mean of
-366.1 ps at SS. At TT and FF the farthest is 14.0 and 11.0 ps from the mean.
+The largest slew is at ``u_output_packer.g_pending[0].held_slot[48]_reg``.
+The farthest of the 571 port registers that sign-off counts on ``clk`` is
+``u_input_stage.vertex[40]_reg``, clocked at 344.3 ps against a mean of
+365.8 ps at SS. At TT and FF the farthest is 14.0 and 11.1 ps from the mean.
 The 76 on ``cfg_clk`` are within 2.4 ps of their mean at every corner.
 
 The Liberty views give each clock pin a minimum and a maximum clock tree
@@ -354,38 +356,38 @@ arrival. The constraints take the register clock pin nearest that mean as
 their reference, with its late arrival for maximum delays and its early
 arrival for minimum delays. The hand-off SDC generator
 (``flow/handoff_sdc.tcl``) measures these on the routed database and writes
-them to ``clock_arrival.txt`` in the views folder. In the views of record-8,
+them to ``clock_arrival.txt`` in the views folder. In the views of record-9,
 in ps from the clock pin:
 
 =============  ======  ==========  ================  ================
 Clock          Corner  Mean        Reference, early  Reference, late
 =============  ======  ==========  ================  ================
-``clk``        SS      366.1       335.1             397.1
-``clk``        TT      271.8       250.2             293.4
-``clk``        FF      220.4       203.8             237.0
-``cfg_clk``    SS      149.5       135.5             163.4
-``cfg_clk``    TT      108.2       98.8              117.7
-``cfg_clk``    FF      86.1        78.9              93.3
+``clk``        SS      365.8       336.1             395.6
+``clk``        TT      271.6       249.9             293.4
+``clk``        FF      220.3       203.5             237.0
+``cfg_clk``    SS      149.4       135.5             163.4
+``cfg_clk``    TT      108.3       98.8              117.7
+``cfg_clk``    FF      86.2        79.0              93.4
 =============  ======  ==========  ================  ================
 
 At SS, for example, the reference of ``clk`` is
-``u_edge_setup.band_level_5[51]_reg``, and the vertex inputs' ``-max`` in
-the hand-off SDC is 450 + 397.1 = 847.1 ps from the ``clk`` pin. The
+``g_bank[8].u_bank.pending_data[44]_reg``, and the vertex inputs' ``-max``
+in the hand-off SDC is 450 + 395.6 = 845.6 ps from the ``clk`` pin. The
 mean of the clock report above is higher, since it counts late arrivals
 only.
 
 The flow chooses the shift-mode reference as in the functional mode, from
-all registers, as sign-off does. In record-8's ``clock_arrival.txt`` the
+all registers, as sign-off does. In record-9's ``clock_arrival.txt`` the
 shift rows are the same as the functional rows above, with the same
 reference pin for each clock and corner, so the table serves both modes.
-Record-8's check of the hand-off SDC (``make view-sdc``) found its worst
+Record-9's check of the hand-off SDC (``make view-sdc``) found its worst
 setup and hold slacks, over the whole block and on the input and output
 paths, within 0.05 ps of the project's constraints in both modes at every
 corner.
 
 The sign-off command holds every register on a port path within 50 ps (5%
 of the period) of the mean at every corner. The register farthest from it
-in record-8 is given with the clock figures above.
+in record-9 is given with the clock figures above.
 
 Modes and constraints
 ---------------------
@@ -422,7 +424,7 @@ Scan
 
 Scan is full scan with muxed scan flops, stitched after placement, so the
 order of the flops in a chain belongs to this layout and changes with any
-new placement. Each chain holds the flops of one clock. Record-8's final
+new placement. Each chain holds the flops of one clock. Record-9's final
 database has 32 chains, as ``make scan-sim`` traced them:
 
 ========================  ===========  ======  =============  ===============
@@ -446,12 +448,12 @@ for each flop and each inverter on its path. ``make scan-sim``
 (``checks/scan_netlist.tcl`` and ``checks/scan_sim.tcl``) traces every
 chain in a database, writes each chain's clock, length and inversion to
 ``build/checks/scan/chains.txt``, and shifts every chain in simulation.
-The last column of the chain table above is that inversion. In record-8
+The last column of the chain table above is that inversion. In record-9
 the checks ran on the final database, with the ECO's hold buffers on the
 scan inputs in place.
 
 ======================================  =============================================
-Check                                   Record-8, final database
+Check                                   Record-9, final database
 ======================================  =============================================
 chain structure                         PASS, 32 chains, 7,246 flops, longest 232
 shift simulation of every chain         PASS, 32 chains without a mismatch
@@ -481,8 +483,8 @@ every path into or out of a macro, such as the bank's read, forward and
 increment into the pending-write register, which the specification takes as
 the tightest path. It also covers the clock skew, which counts the macros'
 clock pins, and the power and IR drop, whose macro power is the
-specification's and not the model's. The worst setup path of record-8 at SS
-(+33.0 ps, from the coverage walker's ``walk_y[1]_reg`` to the enable of
+specification's and not the model's. The worst setup path of record-9 at SS
+(+36.5 ps, from the coverage walker's ``walk_y[1]_reg`` to the enable of
 edge setup's product clock gate) touches no macro.
 
 Production memories replace the fakeram macros inside the wrappers
@@ -502,12 +504,19 @@ changes the die and the pins.
 Using the Liberty views
 -----------------------
 
-The Liberty views model the block at its pins in the functional mode, one
-file a corner. They are written without the drivers that the constraints
-put on the inputs (BUFx4f_ASAP7_75t_R), because the timing model generator
-would otherwise count that driver into every arc from an input, the clock
-pins' arcs included. At the top level the user adds what the views leave
-out:
+The Liberty views model the block at its pins in the functional mode, two
+files a corner. OpenSTA's timing model generator gives each clock-to-output
+arc one delay, taken from the late arrival at the output, so
+``binner_CORNER.lib`` holds the late delays and serves setup.
+``binner_CORNER_early.lib`` holds the same model with each output's
+clock-to-output lowered to its early arrival and serves hold. A timer reads
+the first with ``read_liberty -max`` and the second with ``read_liberty
+-min``. Read through the late view alone, hold at the block's outputs would
+show up to 241.2 ps too much slack at SS (record-8). Both views are written
+without the drivers that the constraints put on the inputs
+(BUFx4f_ASAP7_75t_R), because the generator would otherwise count that
+driver into every arc from an input, the clock pins' arcs included. At the
+top level the user adds what the views leave out:
 
 * The chip's own driver and wire at each input, and its load at each
   output. The block was closed with BUFx4f_ASAP7_75t_R on every input and
@@ -518,38 +527,36 @@ out:
   block's netlist and SPEF. The functional views give ``scan_en`` and the
   scan inputs no arcs.
 
-Each view is read in a session with that corner alone, since with several
-corners loaded every view takes the slow corner's clock-to-output. Paths
-between registers inside the block are not in the views. The block's
-sign-off covers them.
+Each corner's views are read in a session with that corner alone, since
+with several corners loaded every view takes the slow corner's
+clock-to-output. Paths between registers inside the block are not in the
+views. The block's sign-off covers them.
 
-Two things are missing from the views. Each arc holds one clock-to-output
-delay, the late one, so a hold check at an output reads too much slack
-through the view. And the views carry no on-chip variation. Record-8's view
-check (``make view-liberty``) compared each view with the flat routed block
-at its corner on sampled ports of every interface. Input setup and hold and
-output setup agreed within 0.32 ps at every corner. The two missing parts
-gave the view the following extra slack, the worst over the vertex and list
-interfaces:
+Record-9's view check (``make view-liberty``) compared the two views of
+each corner with the flat routed block at that corner on sampled ports of
+every interface. Setup and hold at the inputs and at the outputs agreed
+within 0.31 ps at every corner. The views carry no on-chip variation, and
+with the 5% derate on both sides they gave the following extra slack, the
+worst over the vertex and list interfaces:
 
-=======  ==============================  ==================================
-Corner   Output hold (ps)                Port paths with the 5% derate (ps)
-=======  ==============================  ==================================
-SS       +241.2 (``lw_data[255]``)       +24.1 (``vtx_tvalid`` hold)
-TT       +169.2 (``lw_keep[3]``)         +18.0 (``vtx_tlast`` hold)
-FF       +133.9 (``lw_keep[3]``)         +14.4 (``vtx_tvalid`` setup)
-=======  ==============================  ==================================
+=======  ========================================
+Corner   Port paths with the 5% derate (ps)
+=======  ========================================
+SS       +24.1 (``vtx_tvalid`` hold)
+TT       +18.0 (``vtx_tlast`` hold)
+FF       +14.4 (``vtx_tvalid`` setup)
+=======  ========================================
 
-The register port's figures are smaller, at most +27.4 and +12.3 ps at SS.
-Hold at the block's outputs, and any path at the pins whose margin is
-smaller than the right-hand column, should therefore be timed with the
-hand-off SDC on the block's netlist and SPEF rather than through the views.
+The register port's figure is smaller, at most +12.35 ps at SS. Any path at
+the pins whose margin is smaller than this should therefore be timed with
+the hand-off SDC on the block's netlist and SPEF rather than through the
+views.
 
 Views
 -----
 
 ``make views`` runs the flow from the technology set-up to the GDS and
-writes the hand-off views into ``build/flow/views``. Record-8's views folder
+writes the hand-off views into ``build/flow/views``. Record-9's views folder
 holds these files:
 
 ==============================  ===============================================
@@ -558,9 +565,12 @@ File                            Contents
 ``binner.gds``                  layout, the fakeram macros as empty cells
 ``binner.lef``                  abstract LEF, M1 to M7 blocked over the die,
                                 the M7 straps as supply pins
-``binner_SS.lib``,              Liberty timing models of the functional mode
-``binner_TT.lib``,
+``binner_SS.lib``,              Liberty timing models of the functional mode,
+``binner_TT.lib``,              late clock-to-output, for ``read_liberty -max``
 ``binner_FF.lib``
+``binner_SS_early.lib``,        the same with the early clock-to-output, for
+``binner_TT_early.lib``,        ``read_liberty -min``
+``binner_FF_early.lib``
 ``binner.v``                    netlist, without fill, decap and tap cells
 ``binner.spef``                 extracted parasitics
 ``binner_MODE_CORNER.sdc``      hand-off SDC, ``func`` and ``shift`` at SS,
@@ -581,42 +591,40 @@ OpenROAD-flow-scripts (its asap7 platform is read at build time and nothing
 of it is copied into the repository), and run ``make views``. ``make
 signoff`` builds the same views and then runs the sign-off.
 
-The times of record-8's steps, on eight threads, are below. The flow's
-stages are timed in ``build/flow/logs/runtimes.txt``. That file does not
-time the GDS and the views, so their time is read from the times at which
-their log files were written, and the whole run from the dates in the run
-log.
+The times of record-9's steps, on eight threads, are below. A second build
+of the same commit ran beside it on the same 15 cores, which slowed both.
+The flow's stages are timed in ``build/flow/logs/runtimes.txt``. That file
+does not time the GDS and the views, so their time is read from the times at
+which their log files were written, and the whole run from the dates in the
+run log.
 
 =====================================================  ========  ==========
 Build step                                             Run       Time
 =====================================================  ========  ==========
-synthesis to detailed route                            record-8  2,374 s
-timing ECO, four passes, each routed on its own        record-8  2,252 s
-final database (fillers and extraction)                record-8  65 s
-GDS and views                                          record-8  about 330 s
-whole ``make signoff`` (flow, views, testbench, clock  record-8  6,149 s
+synthesis to detailed route                            record-9  2,798 s
+timing ECO, four passes, each routed on its own        record-9  2,147 s
+final database (fillers and extraction)                record-9  71 s
+GDS and views                                          record-9  about 340 s
+whole ``make signoff`` (flow, views, testbench, clock  record-9  6,636 s
 report, ``signoff run``, ``make checks``)
 =====================================================  ========  ==========
 
-Detailed routing (1,544 s) and the ECO take most of the flow's time. In
-record-8's first functional ECO pass the router stopped once on DRT-1231,
-since the pin ``u_input_queue.buffer[127]_reg/SE`` had no access point. The
-flow's retry from the saved ECO database removed the wire of that pin's net
-and routed the block clean. The second functional and shift passes still
-found a worst hold slack at FF of -3.0 and -3.7 ps, added four and one hold
-buffers and were routed again. In record-7 the second passes had nothing to
-fix. The stopped route (about 200 s) and these two routes (about 470 s each,
-from the times of their logs) account for most of the 1,201 s by which
-record-8's ECO exceeds record-7's 1,051 s.
+Detailed routing (1,788 s) and the ECO take most of the flow's time. Each
+of record-9's four ECO passes was routed once, in 440 to 490 s, and the
+router did not stop. The second functional and shift passes still found a
+worst hold slack at FF of -2.8 and -2.1 ps and added four and one hold
+buffers. In record-8 the router stopped once on DRT-1231 in the first
+functional pass, and the flow's retry from the saved ECO database routed it
+clean.
 
 Open items
 ----------
 
-Record-8 is signed off. The pending list, ``signoff/pending``, is empty, so
+Record-9 is signed off. The pending list, ``signoff/pending``, is empty, so
 any miss fails a sign-off run.
 
 =================================================  ==========================
-Run record-8                                       Result
+Run record-9                                       Result
 =================================================  ==========================
 ``signoff run`` verdict                            SIGNOFF PASS, 29 checks
                                                    pass, 5 have nothing to
@@ -633,21 +641,21 @@ levels and faults. The own scripts are the scan structure and shift
 simulation, the four-state reset run, the targets, and the checks of the
 LEF, Liberty and SDC views.
 
-The following stay open or unmeasured in record-8:
+The following stay open or unmeasured in record-9:
 
-* The skew of ``clk`` at SS is 56.7 ps against the specification's goal
-  of 60 ps. Record-7, from the same flow and RTL, gave 59.5 ps, so the
-  3.3 ps left moves with the detail of the placement.
-* The smallest timing margin of the block is the shift-mode hold at SS,
-  +4.8 ps, from ``scan_in[17]`` into ``u_edge_setup.product_q[23]_reg/SI``.
-  The worst functional hold is +5.0 ps at FF, from
-  ``g_bank[13].u_bank.request_prim[7]_reg`` into
-  ``g_bank[12].u_bank.pending_data[42]_reg/SI``, and the same path is the
-  shift mode's worst hold at FF. At the pins the smallest functional hold
-  margin at FF is +5.25 ps on the inputs (record-8's SDC check of the
-  views). A chip-level flat timing run, with other parasitics, drivers and
-  loads at the boundary, can take a few ps of these margins, so the chip's
-  own run has to show that they hold there.
+* The skew of ``clk`` at SS is 57.5 ps against the specification's goal
+  of 60 ps. Every build of commit 31ba1a0 gives that figure, since the flow
+  now repeats exactly, but the 2.5 ps left can move with any change of the
+  flow or the design.
+* The smallest timing margins of the block are the hold at FF, +5.0 ps in
+  both modes, from ``g_bank[4].u_bank.request_lane[2]_reg`` into
+  ``g_bank[4].u_bank.result_lane[2]_reg``, and the shift-mode hold at SS,
+  +6.8 ps, from ``scan_in[17]`` into ``u_edge_setup.product_q[23]_reg/SI``.
+  At the pins the smallest functional hold margin at FF is +5.25 ps on the
+  inputs (record-9's SDC check of the views). These come on top of the
+  specification's 10 ps of hold uncertainty. A chip-level flat timing run,
+  with other parasitics, drivers and clock slews at the boundary, can take a
+  few ps of them, so the chip's own run has to show that they hold there.
 * Dynamic drop was not measured. The leakage of the decap cells is not
   counted in the power, since the kit's Liberty files hold no decap cell.
   The sign-off power also leaves out glitch power, as its activity comes
@@ -655,10 +663,13 @@ The following stay open or unmeasured in record-8:
 * Every figure that rests on the fakeram macros is an estimate, since
   their Liberty view is typical only (see SRAMs). Neither of the two hold
   paths above touches a macro.
-* The Liberty views give only the late clock-to-output of each arc and
-  carry no on-chip variation. Record-8's view check puts the difference at
-  up to +241.2 ps of output hold and +24.1 ps with the derate (see Using
-  the Liberty views).
+* The Liberty views carry no on-chip variation. Record-9's view check puts
+  the difference with the 5% derate at up to +24.1 ps (see Using the
+  Liberty views).
+* ``optimize_mirroring`` gave a different result from run to run at the
+  end of the clock tree stage's session, and repeats on a database just
+  read, where the flow now runs it. The cause inside the tool was not
+  found.
 * The hand-off SDC generator, ``flow/handoff_sdc.tcl``, takes the
   reference register from ``::clock_arrival::chosen``, an array inside the
   sign-off command's ``/opt/signoff/sdc.tcl`` that the command's help does

@@ -162,9 +162,10 @@ Liberty views
 times the final database with its SPEF under the stand-alone SDC of the
 functional mode at that corner, set up as the sign-off command sets it up:
 propagated clocks, on-chip variation, and recovery, removal and clock
-gating checks. The second reads the Liberty view of the same corner into
-OpenSTA as the only cell of a wrapper with the block's ports and times it
-under the same SDC. Commands that name only inner pins or cells (the
+gating checks. The second reads the two Liberty views of the same corner
+into OpenSTA, the late one with ``-max`` and the early one with ``-min``, as
+the only cell of a wrapper with the block's ports and times it under the
+same SDC. Commands that name only inner pins or cells (the
 crossings' exceptions) are left out there, since the wrapper has none.
 
 Both sessions leave out the SDC's driving cells and give every input, the
@@ -186,15 +187,11 @@ register    ``cfg_req``, ``cfg_we``, ``cfg_addr[0]``,  ``cfg_ack``, ``cfg_rdata[
 ==========  =========================================  ====================================
 
 For each interface, the setup and hold slack of the paths from the sampled
-inputs and the setup slack of the paths to the sampled outputs must agree
-within 5 ps. Both sides are compared without derates, because
-``write_timing_model`` sets the derates aside and the view holds nominal
-arcs. Two differences are reported and not judged. The first is the hold
-slack at the outputs: OpenSTA writes one clock-to-output delay per arc, the
-late one, so hold against the view's outputs reads too much slack at the
-top. The second is the difference with the 5% derate on both sides, which
-the view does not carry. Both are printed at every corner for the
-integration notes.
+inputs and to the sampled outputs must agree within 5 ps. Both sides are
+compared without derates, because ``write_timing_model`` sets the derates
+aside and the views hold nominal arcs. The difference with the 5% derate on
+both sides, which the views do not carry, is reported at every corner for
+the integration notes and not judged.
 
 Hand-off SDC
 ------------
@@ -237,6 +234,8 @@ the database before scan                outline refuses a netlist before
 edge of the abstract LEF
 the FF Liberty view in place of the     interfaces differ by more than
 SS one                                  5 ps
+the late SS view read with ``-min``     output hold differs by more than
+as well, in place of the early one      5 ps
 the SS hand-off SDC with every minimum  hold slack differs from the
 input delay at 0, leaving out the       project's constraints
 clock arrival

@@ -52,6 +52,10 @@ record-8   90d42d5  make signoff from    +33.0     0.0        +4.8      0       
                     a clean checkout
                     (SIGNOFF PASS),
                     release
+record-9   31ba1a0  make signoff from    +36.5     0.0        +5.0      0         0      41,263      57.5       5,993
+                    a clean checkout
+                    (SIGNOFF PASS),
+                    release, repeated
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every
@@ -63,8 +67,8 @@ detailed routing. For the cts runs, WNS and hold are after the clock tree's
 timing repair (cts-1 and cts-3: before it, since the repair stopped), and
 hold is the worst of SS and FF. record-3 and record-4 give the figures
 after detailed routing, before the ECO; DRC there is the router's count.
-cts-6 read record-3's tree and has no row of its own. For eco-1, record-7 and record-8, WNS and
-hold are the sign-off command's (hold: eco-1's shift mode at SS, record-7's and record-8's worst over both modes and all corners), DRC is the deck's
+cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7 to record-9, WNS and
+hold are the sign-off command's (hold: eco-1's shift mode at SS, the records' worst over both modes and all corners), DRC is the deck's
 count and skew is read on the extracted final database. record-5's DRC is
 the router's count of markers left in the ECO. record-6, a clean checkout of
 316a46e, was stopped by hand in detailed routing once record-5's database

@@ -74,7 +74,7 @@ for item in utilization slvt_share scan_chains outline port_clocks clock_skew la
 done
 
 # targets with a parasitics file that is not there
-expect_failure "targets, missing SPEF" "FAIL parasitics *cannot read" $work/targets_spef.log \
+expect_failure "targets, missing SPEF" "FAIL *parasitics *cannot read" $work/targets_spef.log \
   env THREADS=$threads FLOW_BUILD=$flow CHECK_ODB=$flow/8_cts.odb CHECK_SPEF=$work/missing.spef BENCH_DIR=$work/bench \
   LIMITS=signoff/binner.limits.toml RTL_FROZEN=1 UTILIZATION=$UTILIZATION UTILIZATION_BAND=$UTILIZATION_BAND \
   SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=60 $openroad checks/targets.tcl
