@@ -20,9 +20,8 @@ checkout and release 1.0, record-8 (commit 90d42d5) was release 1.0.1, and
 record-9 is release 1.0.2, whose layout differs from record-8's in placement
 detail. A second clean build of commit 31ba1a0 gave the same databases,
 views and GDS. Each table names its run and database. The only figures that
-record-9 did not produce are the flow's
-drop estimates on the placed database, which are still record-4's (see IR
-drop budget).
+record-9 did not produce are the flow's drop estimates on the placed
+database, which are still record-4's (see IR drop budget).
 
 Outline
 -------
@@ -527,10 +526,12 @@ top level the user adds what the views leave out:
   block's netlist and SPEF. The functional views give ``scan_en`` and the
   scan inputs no arcs.
 
-Each corner's views are read in a session with that corner alone, since
-with several corners loaded every view takes the slow corner's
-clock-to-output. Paths between registers inside the block are not in the
-views. The block's sign-off covers them.
+Each corner's views were written in a session with that corner alone,
+since with several corners loaded the generator gives every view the slow
+corner's clock-to-output. In a timing run with several corners, each
+corner's pair is read with ``read_liberty -corner``. Paths between
+registers inside the block are not in the views. The block's sign-off
+covers them.
 
 Record-9's view check (``make view-liberty``) compared the two views of
 each corner with the flat routed block at that corner on sampled ports of
