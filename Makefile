@@ -24,7 +24,7 @@ ci: bench-signoff bench-random model-check flow-ci early
 
 # The whole sign-off: the command on the routed design, then the project's
 # own scripts on the same database. Both run before the result is returned.
-signoff: gds views bench-local clock-report
+signoff: gds views bench-local clock-report decap-report
 	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \
 	$(MAKE) --no-print-directory checks CHECK_ODB=$(FINAL)/binner.odb CHECK_SPEF=$(FINAL)/binner.spef; checks=$$?; \
 	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]

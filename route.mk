@@ -9,7 +9,7 @@ VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 
-.PHONY: cts route eco final gds views clock-report
+.PHONY: cts route eco final gds views clock-report decap-report
 
 $(eval $(call stage,8_cts,flow/cts.tcl,$(FLOW_BUILD)/7_place.odb,$(CONSTRAINTS)))
 $(eval $(call stage,8_shift_hold,flow/shift_hold.tcl,$(FLOW_BUILD)/8_cts.odb,$(CONSTRAINTS)))
@@ -77,6 +77,15 @@ $(eval $(call clock_report,final,$(FINAL)/binner.odb $(FINAL)/binner.spef,spef))
 CLOCK_REPORTS = $(foreach stage,8_cts 9_global_route final,$(REPORTS)/clock/$(stage)_SS.txt $(REPORTS)/clock/$(stage)_TT.txt)
 clock-report: $(CLOCK_REPORTS)
 	@cat $^
+
+# decap capacitance of the final design, the kit's decap netlists simulated
+# with ngspice at TT
+$(eval $(call stamp,decap,flow/decap_report.tcl flow/settings.tcl $(FINAL)/binner.def,))
+$(REPORTS)/final/decap.txt: $(STAMPS)/decap.md5
+	@mkdir -p $(LOGS)
+	$(FLOW_ENV) tclsh flow/decap_report.tcl $(FINAL)/binner.def > $(LOGS)/decap_report.log 2>&1 || (tail -20 $(LOGS)/decap_report.log; exit 1)
+decap-report: $(REPORTS)/final/decap.txt
+	@cat $<
 
 cts: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/8_shift_hold.odb
 route: $(FLOW_BUILD)/10_detail_route.odb

@@ -328,6 +328,153 @@ read_constraints func
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# scan chains by clock leaf
+# A scan input is fed straight from its chain neighbour's QN, so every link
+# between two leaves is a hold path with their skew against it (run cts-4).
+# Each chain keeps its flops and its two ends. In between it runs through
+# the first flop's leaf, then the other leaves from the latest clock arrival
+# to the earliest, and ends in the last flop's leaf, so that almost every
+# link crosses to an earlier clock.
+proc scan_successor {net} {
+  set found {}
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend found [list flop $inst]
+      } elseif {[string match BUF* $master]} {
+        lappend pending [[$inst findITerm Y] getNet]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+    }
+  }
+  if {[llength $found] != 1} { error "[llength $found] scan successors behind [$net getName]" }
+  return [lindex $found 0]
+}
+
+proc clock_leaf {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [[[$net getFirstOutput] getInst] getName]
+}
+
+proc manhattan {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
+proc nearest_first {insts start} {
+  set left {}
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    dict set left $inst [list $x $y]
+  }
+  set order {}
+  set here $start
+  while {[dict size $left]} {
+    set best ""
+    dict for {inst point} $left {
+      set cost [expr {abs([lindex $point 0] - [lindex $here 0]) + abs([lindex $point 1] - [lindex $here 1])}]
+      if {$best eq "" || $cost < $best_cost} { set best $inst; set best_cost $cost }
+    }
+    lappend order $best
+    set here [dict get $left $best]
+    dict unset left $best
+  }
+  return $order
+}
+
+set chain_lines {}
+set links_before 0
+set links_after 0
+set length_before 0
+set length_after 0
+set removed_buffers 0
+for {set chain 0} {[$block findBTerm scan_in\[$chain\]] ne "NULL"} {incr chain} {
+  set flops {}
+  lassign [scan_successor [[$block findBTerm scan_in\[$chain\]] getNet]] kind next
+  set head [[$next findITerm SI] getNet]
+  while {$kind eq "flop"} {
+    lappend flops $next
+    lassign [scan_successor [[$next findITerm QN] getNet]] kind next
+  }
+  set first [lindex $flops 0]
+  set last [lindex $flops end]
+
+  set arrivals {}
+  foreach inst $flops {
+    set leaf [clock_leaf $inst]
+    dict lappend members $leaf $inst
+    dict set arrivals $leaf [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+  }
+  set leaves [lmap pair [lsort -real -decreasing -index 1 [lmap {leaf arrival} $arrivals {list $leaf $arrival}]] {lindex $pair 0}]
+  set first_leaf [clock_leaf $first]
+  set last_leaf [clock_leaf $last]
+  set leaves [concat [list $first_leaf] [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $leaves $first_leaf] $last_leaf]]
+  if {$last_leaf ne $first_leaf} { lappend leaves $last_leaf }
+
+  set order [list $first]
+  lassign [$first getLocation] x y
+  foreach leaf $leaves {
+    set group [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact [dict get $members $leaf] $first] $last]
+    foreach inst [nearest_first $group [list $x $y]] {
+      lappend order $inst
+      lassign [$inst getLocation] x y
+    }
+  }
+  lappend order $last
+  unset members
+  if {[llength $order] != [llength $flops]} { error "chain $chain: [llength $order] flops ordered of [llength $flops]" }
+
+  foreach inst [lrange $flops 1 end] previous [lrange $flops 0 end-1] {
+    if {[clock_leaf $inst] ne [clock_leaf $previous]} { incr links_before }
+    set length_before [expr {$length_before + [manhattan $inst $previous]}]
+  }
+  foreach inst [lrange $order 1 end] previous [lrange $order 0 end-1] {
+    if {[clock_leaf $inst] ne [clock_leaf $previous]} { incr links_after }
+    set length_after [expr {$length_after + [manhattan $inst $previous]}]
+  }
+
+  # rewire the scan inputs, then drop buffers left driving nothing
+  set old_nets {}
+  foreach inst $flops {
+    set pin [$inst findITerm SI]
+    lappend old_nets [$pin getNet]
+    $pin disconnect
+  }
+  set source $head
+  foreach inst $order {
+    [$inst findITerm SI] connect $source
+    set source [[$inst findITerm QN] getNet]
+  }
+  foreach net $old_nets {
+    while {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      set output [lindex [$net getITerms] 0]
+      set driver [$output getInst]
+      if {![$output isOutputSignal] || ![string match BUF* [[$driver getMaster] getName]]} break
+      set upstream [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed_buffers
+      set net $upstream
+    }
+  }
+  lappend chain_lines [format "chain %2d: %3d flops, %3d leaves" $chain [llength $flops] [llength $leaves]]
+}
+lappend chain_lines [format "scan links across two leaves: %d before, %d after; flop to flop length %.0f um before, %.0f um after; buffers left driving nothing, removed: %d" \
+  $links_before $links_after [microns $length_before] [microns $length_after] $removed_buffers]
+puts [join $chain_lines \n]
+estimate_parasitics -placement
+
 proc report_corners {stage} {
   global reports
   set lines {}
@@ -339,7 +486,7 @@ proc report_corners {stage} {
   puts "$stage\n[join $lines \n]"
   return $lines
 }
-set summary [list "# Written by flow/cts.tcl from $build_dir/7_place.odb" {*}$balance_lines]
+set summary [list "# Written by flow/cts.tcl from $build_dir/7_place.odb" {*}$balance_lines {*}[lrange $chain_lines end end]]
 lappend summary {*}[report_corners "after the tree"]
 
 # timing repair
