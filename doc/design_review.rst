@@ -1,71 +1,73 @@
 Design review
 =============
 
-Before design work, the plan was given with the requirements to reviewers
-who had no part in it, and each reported only faults it could show with a
-failing case. A second reading of the plan against the requirements added S1
-to S3. Each row gives the fix now in the design, or the reason for none, and
-the testbench run or flow run that covers it. Runs named ``test=...`` are the
+Before design work, an independent review of the plan against the
+requirements reported only faults that it could show with a failing case. A
+second reading of the plan against the requirements added S1 to S3. Each row
+gives the fix now in the design, or the reason for none, and the testbench
+run or flow run that covers it. Runs named ``test=...`` are the
 testbench's, described in the Verification document.
 
 =====  ==========================================  ========  =================================================  ==================================
 Id     Failing case                                Severity  Fix                                                Covered by
 =====  ==========================================  ========  =================================================  ==================================
 R1     A large smooth point fills whole beats.     serious   The output queue holds one 125-bit record per      ``test=backpressure`` (one-cycle
-       After one ``lw_ready`` stall every beat                group, alternately in macro A and B, and the       stall behind a fully covered
-       needs a write and a read of two macros                 packer sits after the queue.                       primitive, cycle count checked),
-       used as one word, so the queue passes                                                                     ``test=workload`` second window
+       After one ``lw_ready`` stall every beat               group, alternately in macro A and B, and the       stall behind a fully covered
+       needs a write and a read of two macros                packer sits after the queue.                       primitive, cycle count checked),
+       used as one word, so the queue passes                                                                    ``test=workload`` second window
        half a beat a cycle and credit holds the
        walker near 500 groups per kcycle.
 R2     A polyline of eight short segments in one   serious   The walker drops a tile that is a certain merge    ``test=latency`` (single-bin
-       tile idles before each segment: 8 groups               with the group it issued last. The idle cycle      polyline in 8 cycles),
-       take 15 cycles.                                        remains only for another shared bank.              ``test=workload``
-R3     The cycle column added to 18 before the     moderate  The packer's register is the output register:     ``test=latency`` (plain and idle
-       output register, so the plan's 18 was 19               18 cycles, 19 with the idle cycle.                 cases)
+       tile idles before each segment: 8 groups              with the group it issued last. The idle cycle      polyline in 8 cycles),
+       take 15 cycles.                                       remains only for another shared bank.              ``test=workload``
+R3     The cycle column added to 18 before the     moderate  The packer's register is the output register:      ``test=latency`` (plain and idle
+       output register, so the plan's 18 was 19              18 cycles, 19 with the idle cycle.                 cases)
        and 20 with the idle cycle.
 R4     ``rst_n`` falls 0.3 ns into a cycle with    moderate  Superseded by S3: the ports are gated by the       ``test=core_reset``
-       a vertex handshake. The ready flop stays               registered, synchronously asserted reset.
+       a vertex handshake. The ready flop stays              registered, synchronously asserted reset.
        high and the beat is lost at the edge
        where the skid register resets.
 R5     A last-primitive field of 18 bits merges    serious   A separate empty bit after a clear, and the whole  ``test=frames`` (primitive 0 after
-       primitive p + 2^18 into a bin last touched             17-bit per-frame index in the field. Index         a clear), ``test=prim_limit``
-       by p, and a clear value of 0 merges                    0x1FFFF is the overflow index, never merged, and
-       primitive 0 of every frame.                            flagged in ``STATUS.PRIM_LIMIT``.
+       primitive p + 2^18 into a bin last touched            17-bit per-frame index in the field. Index         a clear), ``test=prim_limit``
+       by p, and a clear value of 0 merges                   0x1FFFF is the overflow index, never merged, and
+       primitive 0 of every frame.                           flagged in ``STATUS.PRIM_LIMIT``.
 R6     ``CAP`` or ``LIST_BASE`` written in         moderate  Frame-scoped registers are copied into working     ``test=overflow``
-       mid-frame splits a bin's list.                         copies when the bins are initialized.
+       mid-frame splits a bin's list.                        copies when the bins are initialized.
 R7     One feed point per bump gives 20.6 mV on    serious   Each bump feeds every strap of its net under its   Drop analysis at placement
-       VDD and 29.4 mV on VSS against 21 mV.                  16 x 16 um footprint, and the bump columns         (runs/), sign-off ``ir``
-                                                              feed the west edge from both sides.
-R8     ``LANES`` of 5 and 6 add lanes that never   moderate  The RTL offers 2 to 4 lanes. The conflict with     First-synthesis cell counts in
-       carry a request.                                       the requirement's 2 to 6 is recorded in the        runs/
-                                                              specification.
-R9     ``cells = 100000`` admits 150,000 cells.    moderate  No change. The ceiling allows for synthesis        First-synthesis count by unit in
-                                                              settings, and the planned size is held by our own  runs/
-                                                              count against the 50,000 estimate.
-R10    The bank read to pending-write path         moderate  Bank logic within about 20 um of its macro,      Placed timing of every bank's read
-       estimates 830 ps in LVT and 980 ps in RVT              LVT and SLVT allowed there.                        path (runs/)
+       VDD and 29.4 mV on VSS against 21 mV.                 16 x 16 um footprint, and the bump columns         (place-1, place-3), sign-off
+                                                             feed the west edge from both sides.                ``ir`` (record-9)
+R8     ``LANES`` of 5 and 6 add lanes that never   moderate  The RTL offers 2 to 4 lanes. The conflict with     Cell counts of the first synthesis
+       carry a request.                                      the requirement's 2 to 6 is recorded in the        at ``LANES`` 2, 3 and 4 (synth-1)
+                                                             specification.
+R9     ``cells = 100000`` admits 150,000 cells.    moderate  No change. The ceiling allows for synthesis        Cell count by unit of the first
+                                                             settings, and the planned size is held by our      synthesis (synth-1)
+                                                             own count against the 50,000 estimate.
+R10    The bank read to pending-write path         moderate  Bank logic within about 20 um of its macro,        Placed timing of every bank's read
+       estimates 830 ps in LVT and 980 ps in RVT             LVT and SLVT allowed there.                        path (place-1, place-3)
        against 970 ps.
 R11    ``lw_ready`` fans out after its 500 ps      moderate  ``lw_ready`` and ``vtx_tvalid`` go into one flop   Placed timing of the port paths
-       input delay.                                           each before any fan-out. Two output beat           (runs/)
-                                                              registers keep one beat a cycle.
-R12    The output queue's 534 pins meet a 5 um     moderate  A 10 um channel.                                   Global-route congestion map around
-       channel with about 280 free tracks.                                                                       the output queue (runs/)
-R13    The kit's SRAM model ORs writes and reads   moderate  Our simulations use plain-write macro models.     ``test=frames`` (cleared bins read
-       X with ``ce_in`` low, so a clear writes                                                                   back clean), four-state Icarus run
+       input delay.                                          each before any fan-out. Two output beat           (place-1, place-3)
+                                                             registers keep one beat a cycle.
+R12    The output queue's 534 pins meet a 5 um     moderate  A 10 um channel.                                   RUDY and a trial global route
+       channel with about 280 free tracks.                                                                      around the output queue (place-1,
+                                                                                                                place-3), global-route congestion
+                                                                                                                map (record-1)
+R13    The kit's SRAM model ORs writes and reads   moderate  Our simulations use plain-write macro models.      ``test=frames`` (cleared bins read
+       X with ``ce_in`` low, so a clear writes                                                                  back clean), four-state Icarus run
        0 OR X.
 S1     Frame n's header records are still queued   serious   The packer keeps its own bases and loads them      ``test=frames`` (``HEADER_BASE``
-       when software writes frame n+1's                       from a marker record queued behind the last        changed while headers are held
-       ``HEADER_BASE``. The packer added the                  header record.                                     back)
+       when software writes frame n+1's                      from a marker record queued behind the last        changed while headers are held
+       ``HEADER_BASE``. The packer added the                 header record.                                     back)
        working base after the queue, so frame n's
        table went to the new base.
 S2     The first frame after reset used the        serious   Registers accept writes before initialization.     ``test=frames`` (first frame after
-       reset values of the addresses, capacity                ``CTRL.START`` copies them and clears the bins,    reset), ``test=registers``
-       and screen size, and an empty first frame              and ``vtx_tready`` stays low until that is done.
+       reset values of the addresses, capacity               ``CTRL.START`` copies them and clears the bins,    reset), ``test=registers``
+       and screen size, and an empty first frame             and ``vtx_tready`` stays low until that is done.
        wrote 4,096 headers at the reset
        ``HEADER_BASE``.
 S3     An asynchronously asserted reset reaches    moderate  The reset synchronizer's output is registered, so  ``test=core_reset`` (reset falling
-       the stream handshakes in mid-cycle, so the             assertion is synchronous too, and the port gates   mid-cycle during a handshake)
-       other side can count a transfer into                   and the logic are driven from that flop.
+       the stream handshakes in mid-cycle, so the            assertion is synchronous too, and the port gates   mid-cycle during a handshake)
+       other side can count a transfer into                  and the logic are driven from that flop.
        logic being reset, and ``lw_valid`` can
        fall inside the merger's setup window.
 =====  ==========================================  ========  =================================================  ==================================
@@ -75,45 +77,45 @@ Floorplan at the frozen outline
 
 The frozen outline is about 10 um narrower than the first-cut core, so the
 bank rows moved west and the floorplan section of the specification was
-rewritten. The new floorplan and the requirements were given to a reviewer
-who had no part in it, who worked the cases below through it with figures
-from the first placement at the outline (place-2). Each row gives what holds,
-the fix where one was needed, and the run that covers it.
+rewritten. A review of the new floorplan against the requirements worked
+the cases below through it, with figures from the first placement at the
+outline (place-2). Each row gives what holds, the fix where one was needed,
+and the run that covers it.
 
 =====  ==========================================  ========  =================================================  ==================================
 Id     Case and finding                            Verdict   Fix                                                Covered by
 =====  ==========================================  ========  =================================================  ==================================
-F1     Area: 21,855 um2 of cells, taps and         holds     None. The specification now says that edge setup   Floorplan check (utilization),
-       macros is 53.0% of the 41,263 um2 core.                sits at the west end of the band.                  place-3 density map
+F1     Area: 21,855 um2 of cells, taps and         holds     None. The specification now says that edge setup   Floorplan check (utilization) and
+       macros is 53.0% of the 41,263 um2 core.               sits at the west end of the band.                  density map (place-3)
        The west part holds 4,949 um2 free for
        about 1,800 um2 of front end, but the
        placer put edge setup into the west end
        of the middle band.
 F2     Pin counts: 6.9 to 27 pin-layer tracks a    holds     None.                                              Floorplan check (pin sides and
-       pin on every edge span, including the 77                                                                  spans), detailed route
-       register pins between the input queue
-       and bank 0. 18 register and 7 scan pins
+       pin on every edge span, including the 77                                                                 spans, place-3), detailed route
+       register pins between the input queue                                                                    with 0 router violations
+       and bank 0. 18 register and 7 scan pins                                                                  (record-9)
        meet an M5 strap and jog in the margin,
        as in record-1.
 F3     Channels: 442 to 451 free vertical tracks   marginal  The south row is mirrored top to bottom (R180 and  Bank rows of the placement report
-       for 278 pins in each bank channel, but the            MX). The second M7 strap set no longer covers the  (place-3), global-route congestion
-       south row had its read data at the far                 output queue and its channel.                      map, detailed route
-       end of the channel (24 to 42 um). The
-       output queue channel had 525 free tracks
-       for 534 pins, because the doubled M7
-       straps covered it.
-F4     Straps over the middle band: M6 18.4% and   holds     The denser M7 straps in the east now cover only    Power grid report (flow/pdn.tcl),
-       M7 18.3% of tracks against 20%. The east              the east strip, as the specification says.         drop at placement
+       for 278 pins in each bank channel, but the            MX). The second M7 strap set no longer covers the  and its trial global route
+       south row had its read data at the far                output queue and its channel.                      (place-3), global route without
+       end of the channel (24 to 42 um). The                                                                    overflow (record-4), detailed
+       output queue channel had 525 free tracks                                                                 route (stopped at the mirrored
+       for 534 pins, because the doubled M7                                                                     pins in route-2, clean in
+       straps covered it.                                                                                       record-9)
+F4     Straps over the middle band: M6 18.4% and   holds     The denser M7 straps in the east now cover only    Strap shares over the middle band
+       M7 18.3% of tracks against 20%. The east              the east strip, as the specification says.         and drop at placement (place-3)
        M7 densification covered 58 um, not the
        9 um east strip.
 F5     Short edges: the list-write outputs missed  fails     The list-write pins span 70 um centred on the      Port paths of the placement report
        setup by 22.1 ps at placement, through a              output queue. The vertex pins moved to y 6 to 56.  (place-3), sign-off setup
-       head-register fan-out tree spread over
+       head-register fan-out tree spread over                                                                   (record-9)
        130 um of pins; nine vertex pins sat
        beside the input queue.
-F6     Data flow, clock pin and drop: front end    marginal  None beyond F3 to F5.                              Placed and routed setup, clock
-       to banks 94 ps, record queue to packer                                                                    report, drop at placement and
-       +19.7 ps, clock pin 7 um from the flop                                                                    sign-off ``ir``
+F6     Data flow, clock pin and drop: front end    marginal  None beyond F3 to F5.                              Placed setup and drop (place-3),
+       to banks 94 ps, record queue to packer                                                                   routed setup, clock report and
+       +19.7 ps, clock pin 7 um from the flop                                                                   sign-off ``ir`` (record-9)
        centroid, drop 2.59% and 2.65% at
        placement against 3%.
 =====  ==========================================  ========  =================================================  ==================================

@@ -277,6 +277,11 @@ The farthest of the 571 port registers that sign-off counts on ``clk`` is
 ``u_input_stage.vertex[40]_reg``, clocked at 344.3 ps against a mean of
 365.8 ps at SS. At TT and FF the farthest is 14.0 and 11.1 ps from the mean.
 The 76 on ``cfg_clk`` are within 2.4 ps of their mean at every corner.
+The project's report counts one register more on each clock, the first
+flop of each reset synchronizer (``u_core_reset_sync.stage1_reg`` and
+``u_cfg_reset_sync.stage1_reg``), since it follows ``rst_n`` and
+``cfg_rst_n`` like any other port, while sign-off leaves out registers that
+a port reaches only under a ``set_max_delay``, as these two are.
 
 The Liberty views give each clock pin a minimum and a maximum clock tree
 path of their own, which a timer or tree builder at the chip can take as
@@ -295,7 +300,9 @@ low for at least four cycles of its clock. At power-on both are asserted
 together, and the interface document fixes no order for their release.
 After a core reset, software programs the registers and writes
 ``CTRL.START``, and ``vtx_tready`` rises once the bins have been cleared,
-about 300 cycles later.
+within about 300 cycles. The clear takes 256 ``clk`` cycles, all 16 banks
+written in parallel, and the write's crossing into ``clk``, the working
+copies and the marker record add a few more.
 
 ===============  ===============  ============================================
 Reset            Clock            What it does alone
@@ -384,9 +391,11 @@ setup and hold slacks, over the whole block and on the input and output
 paths, within 0.05 ps of the project's constraints in both modes at every
 corner.
 
-The sign-off command holds every register on a port path within 50 ps (5%
-of the period) of the mean at every corner. The register farthest from it
-in record-9 is given with the clock figures above.
+The sign-off command holds every register on a port path within 5% of its
+clock's period of the mean at every corner. That is 50 ps for ``clk`` in the
+functional mode, and 500 ps for ``cfg_clk`` and for both clocks in the shift
+mode, where they run at 10 ns. The register farthest from the mean in
+record-9 is given with the clock figures above.
 
 Modes and constraints
 ---------------------

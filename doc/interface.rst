@@ -204,12 +204,12 @@ the next. Between the two, either outcome is allowed.
 List-write beat
 ---------------
 
-=============  ====================================
-Bits           Field
-=============  ====================================
-[64i+31:64i]   slot ``i`` byte address
+===============  ====================================
+Bits             Field
+===============  ====================================
+[64i+31:64i]     slot ``i`` byte address
 [64i+63:64i+32]  slot ``i`` data word
-=============  ====================================
+===============  ====================================
 
 ``lw_keep[i]`` marks slot ``i`` valid. Slots fill from slot 0 upward, so
 ``lw_keep`` is one of ``0001``, ``0011``, ``0111`` or ``1111``. A beat leaves

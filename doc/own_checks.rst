@@ -228,8 +228,16 @@ without its reset
 30% SLVT, a square die, crossed         a FAIL line for every target item
 chains, a 70% utilization target,
 bench figures of 21 and 850
+a ``CHECK_SPEF`` that does not exist    targets cannot read the parasitics
+the final SPEF with ten times the wire  clock skew over 60 ps (77.5 ps on
+resistance on the clock net of the      record-9's build folder), and no
+latest clock pin in the final clock     other item failing
+report, bench figures that meet their
+goals
 the database before scan                outline refuses a netlist before
                                         scan
+a copy of the committed feed points     the copy differs from the
+with one VDD point moved by 0.1 um      floorplan's feed points
 ``vtx_tvalid`` mirrored onto the east   a pin on another side
 edge of the abstract LEF
 the FF Liberty view in place of the     interfaces differ by more than
@@ -249,5 +257,8 @@ flow/bump_sources.tcl generates from the power grid of the floorplan.
 ``make bump-sources`` copies the generated file into ``signoff/``, and
 ``make bump-sources-check``, part of ``make flow-ci``, fails when the
 committed copy differs from what the script gives for the committed
-floorplan. It was seen to fail once on a copy with one feed point moved by
-0.1 um.
+floorplan. The self-test generates the feed points from the floorplan
+database in its own folder, finds them equal to the committed copy, and
+then sees the rule's comparison fail on a copy with one feed point moved by
+0.1 um. It repeats the rule's command, since the rule names
+``signoff/bump_sources.toml`` and the build folder's copy itself.

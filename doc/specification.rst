@@ -250,11 +250,14 @@ The RTL is frozen at commit b11b1f8 (every file in rtl/). A later RTL change
 needs a reason from a report, a review or a failing test, named in its commit.
 
 The outline follows from the frozen netlist. ``make outline``
-(checks/outline.tcl) takes the placed netlist's area after scan, 6,197 um2
-of cells, 229 um2 of taps and 15,449 um2 of macros, and gives a 2:1 die of
-293.76 x 146.88 um, long side west to east, with a core of 289.44 x 142.56 um
-inside a 2.16 um margin, at 53.0% utilization. The flow lays out exactly
-this outline (flow/settings.tcl).
+(checks/outline.tcl) takes the placed netlist's area after scan. For the
+outline that commit 71f6b05 fixed, it read a placement in the first-cut
+300 x 150 um core that has no run record of its own: 6,197 um2 of cells,
+229 um2 of taps and 15,449 um2 of macros. That gives a 2:1 die of
+293.76 x 146.88 um, long side west to east, with a core of
+289.44 x 142.56 um inside a 2.16 um margin, at 53.0% utilization. The flow
+lays out exactly this outline (flow/settings.tcl), and the first placement
+after the floorplan review (place-3) used 53.0% of its core.
 
 Floorplan
 ---------
@@ -277,7 +280,9 @@ front end                           x 0 to 45, south of and beside
 banks 0 to 7                        y 100.56 to 142.56, four pairs  MY and R0 pairs,
                                     from x 47.24 to 231.00          pins facing an 8 um
                                                                     channel
-banks 8 to 15                       y 0 to 42, same x               as banks 0 to 7
+banks 8 to 15                       y 0.024 to 42.024, same x       R180 and MX pairs,
+                                                                    pins facing an 8 um
+                                                                    channel
 walker, crossbar, bank logic        middle band, y 42 to 100.56
 record queue                        east end of the middle band
 output queue                        x 237.00 to 280.44, y 29.28     A MY, B R0, 10 um
@@ -286,13 +291,21 @@ packer and output registers         strips north, south and east
                                     of the output queue
 ==================================  ==============================  ==================
 
-The vertex pins are on the west edge (y 10 to 60), the list-write pins on the
-east edge (y 6.3 to 136.3), the register port on the north edge between the
-input queue and bank 0 (x 19.5 to 45), and ``clk`` and ``rst_n`` on the north
-edge in the centre gap between the bank pairs (x 139.1). The scan ports are on
-the south edge outside the bank row, chains of the west half at x 2 to 45 and
-of the east half at x 242.4 to 285.4. Only M5 to M7 pass over a macro, so the
-wide buses stay in the middle band. The request bus carries ``LANES`` slots of
+The south row is the north row mirrored top to bottom (S and FS in the
+DEF), so that in both rows the macros' read data pins lie at the end of the
+channel nearest the middle band. It sits 0.024 um above the core's edge,
+which puts the mirrored macros' pins on the M4 tracks (run route-2).
+
+The vertex pins are on the west edge (y 6 to 56), the list-write pins on the
+east edge over 70 um centred on the core (y 36.28 to 106.28), the register
+port on the north edge between the input queue and bank 0 (x 19.5 to 45),
+and ``clk`` and ``rst_n`` on the north edge in the centre gap between the
+bank pairs (x 139.1). The scan ports are on the south edge outside the bank
+row, chains of the west half at x 2 to 45 and of the east half at x 242.4 to
+285.4. Each group's pins are spread evenly over its span, half a pin step in
+from either end, and the integration notes give where they land in die
+coordinates. Only M5 to M7 pass over a macro, so the wide buses stay in the
+middle band. The request bus carries ``LANES`` slots of
 about 48 bits east, and results return on one ``LANES`` x 64-bit bus that each
 bank drives into its request's slot.
 
@@ -305,7 +318,8 @@ Part                                        Width (um)  x (core, um)
 ==========================================  ==========  ==================
 east strip (packer, list-write registers)   9.00        280.44 to 289.44
 output queue pair and its channel           43.44       237.00 to 280.44
-gap to the bank rows (two 2 um halos)       6.00        231.00 to 237.00
+gap to the bank rows (two 2 um halos and    6.00        231.00 to 237.00
+2 um between them)
 bank rows: four pairs of 41.44              183.76      47.24 to 231.00
 (16.72 + 8 + 16.72), two 4 um pair gaps
 and the 10 um centre gap
@@ -318,8 +332,8 @@ the whole 45 um width south of it (y 0 to 58.56), about 5,100 um2, next to the
 vertex pins and the input queue's pins. The middle band is 58.56 um high and
 183.76 um long, about 10,800 um2 for the walker, the crossbar and the bank
 logic, and the strips around the output queue add about 3,800 um2 for the
-packer. At the frozen outline the placed cells (6,426 um2 with taps) take a
-quarter of the area outside the macros.
+packer. At the frozen outline the placed cells (6,410 um2 with taps in
+place-3) take a quarter of the area outside the macros.
 
 Each bank pair faces an 8 um channel with its two macros' 278 signal pins
 (139 each, on M4 along the 42 um edge). The channel opens into the middle band,
@@ -413,10 +427,11 @@ latest one costs more hold at FF than it saves (run cts-3).
 The target insertion delay follows from the tree's depth. From the pin to a
 gated register there are about four buffer levels of some 30 ps at SS to the
 gate, the gate (about 40 ps), two or three subtree levels, and the wire, so
-about 400 to 450 ps at SS. The goal for the skew over all register and macro
-clock pins is 60 ps at SS: 10 ps of balancing tolerance around the target,
-up to 25 ps of rounding to whole delay cells, about 10 ps of wire skew within
-a leaf, and the macros' 20 ps lead. The 5% of groups later than the target
+about 400 to 450 ps at SS. Run record-9 measured 395.7 ps mean on the
+extracted final design, a little under this estimate. The goal for the skew
+over all register and macro clock pins is 60 ps at SS: 10 ps of balancing
+tolerance around the target, up to 25 ps of rounding to whole delay cells,
+about 10 ps of wire skew within a leaf, and the macros' 20 ps lead. The 5% of groups later than the target
 are left as they are, and they set the skew (see the README for the
 measured figure). A target at the 80th percentile left 72 ps of skew at
 placement, and one at the 98th needed 6,047 hold buffers in the functional
@@ -425,23 +440,41 @@ clock report (flow/clock_report.tcl) gives skew and insertion delay at SS
 and clock pin slew at TT after the tree, after global route and on the
 extracted final design.
 
-Most hold buffers serve scan inputs. A scan flop's SI is fed straight from
-its chain neighbour's QN, so the path is a clock-to-output alone (about
-28 ps at FF) against the SI hold time and the 10 ps uncertainty, and any
-skew between the two neighbours' leaves costs a buffer. The check is the
-same in the functional and the shift mode. Hold is repaired with a 5 ps
-margin after the tree, in shift mode and after global route, and the ECO
-stage on the routed design mends what extraction shows. Extraction reads
-hold at FF about 11 ps worse than global route did (record-4: +3.4 ps at
-global route, -8.1 ps after detailed routing). The ECO runs one pass in each
-mode with ``repair_timing`` and then a second pass in each that gives every
-pin still under the margin a BUFx2 of its own. Each pass is routed in a
-session of its own, since the router can stop on a pin without an access
-point (DRT-1231) and does not recover within the session (run record-5).
+A scan flop's SI is fed straight from its chain neighbour's QN, so that
+path is a clock-to-output alone (about 38 ps at FF) against the SI hold
+time, the 10 ps uncertainty and the derate on both clock branches. The
+check is the same in the functional and the shift mode. Within one leaf it
+passes, but a link to a leaf clocked later costs a buffer. Chains stitched
+by placement alone joined two leaves in 4,133 of their 7,214 links, and
+3,847 hold buffers served scan inputs at global route (record-9). The
+clock tree stage therefore reorders every chain once the tree is balanced,
+as described below, and 566 were left (run cts-8).
+
+The hold buffers left serve logic paths. The macros ask 50 ps of hold on
+every input, which a register one or two gates ahead cannot give at FF, and
+short paths between registers on different leaves pay for the skew. Hold is
+repaired with a 5 ps margin after the tree, in shift mode and after global
+route, and the ECO stage on the routed design mends what extraction shows.
+Extraction reads hold at FF about 11 ps worse than global route did
+(record-4: +3.4 ps at global route, -8.1 ps after detailed routing). The
+ECO runs one pass in each mode with ``repair_timing`` and then a second pass
+in each that gives every pin still under the margin a BUFx2 of its own.
+Each pass is routed in a session of its own, since the router can stop on a
+pin without an access point (DRT-1231) and does not recover within the
+session (run record-5).
 
 Scan is full scan with muxed scan flops, in chains of at most 400 flops of
-one clock each, stitched by placement. The number of chains follows from the
-flop count of the first synthesis.
+one clock each. The number of chains follows from the flop count of the
+first synthesis. After global placement the flops of each clock are split
+by recursive bisection into one compact patch per chain, each patch goes to
+the nearest free pair of scan ports, and the chain runs from the flop
+nearest ``scan_in`` to the nearest unvisited flop each time. Once the tree
+stands, each chain keeps its flops and its two end flops and is rewired in
+between: through the first flop's leaf, then through the other leaves from
+the latest clock arrival at SS to the earliest, nearest flop first, and
+into the last flop's leaf. A link then crosses only to an earlier leaf,
+except on the way into the two end leaves. The chains grow from about
+12 mm to 32 mm of flop-to-flop wire (cts-8).
 
 Timing margins
 --------------

@@ -503,14 +503,14 @@ copy in every run, and catch the fourth only in ``test=mixed_random``.
 Mutants and coverage
 --------------------
 
-On this checkout,
+In run record-9, the sign-off command's mutant check, the same one that
 ``signoff run signoff/binner.toml --only lock,design,bench,coverage,mutants``
-catches all 30 mutants drawn over all modules (26 needed) and all 20 drawn
-in control logic (14 needed), with 6 set aside by rule. The run on commit
-58a45fe caught 28 and 20, the first run 26 and 19, and the run before the
-bin word check 29 and 20. Survivors were answered by better tests.
-Near-diagonal segments whose major axis hangs on
-one bit of ``|dx|`` now catch the mutant of the ``x_major`` compare in
+runs, caught all 30 mutants drawn over all modules (26 needed) and all 20
+drawn in control logic (14 needed), with 6 set aside by rule. The run on
+commit 58a45fe caught 28 and 20, the first run 26 and 19, and record-7,
+before the bin word check, 29 and 20. Survivors were answered by better
+tests. Near-diagonal segments whose major axis hangs on one bit of
+``|dx|`` now catch the mutant of the ``x_major`` compare in
 ``primitive_assembly`` through the next segment's stipple phase, since a
 thin segment's box is the same along either axis. The master that keeps
 ``cfg_req`` up after the acknowledge catches the inverted ``!ack_sync`` in

@@ -7,7 +7,7 @@ parasitics. Area is the core's.
 
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 Run        Commit   Stage reached        WNS (ps)  TNS (ps)   Hold      Overflow  DRC    Area (um2)  Skew (ps)  Hold
-                                                              (ps)                                             buffers
+                                                              (ps)                                              buffers
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 synth-1    acfc57f  synthesis (LANES 2,  n/a       n/a        n/a       n/a       n/a    n/a         n/a        n/a
                     3 and 4)
@@ -32,6 +32,10 @@ cts-2      (none)   global route         +7.9      0.0        +10.1     0       
 cts-3      (none)   clock tree, stopped  -223.5    -2,244.4   -53.3     n/a       n/a    41,263      n/a        10,768
                     in hold repair
 cts-4      (none)   global route         +7.2      0.0        +10.0     0         n/a    41,263      102.2 (a)  13,603
+route-2    (none)   detailed route,      n/a       n/a        n/a       n/a       n/a    n/a         n/a        n/a
+                    stopped at the
+                    mirrored banks'
+                    pins
 cts-5      (none)   global route         +5.8      0.0        +5.0      0         n/a    41,263      130.1 (a)  8,139
 record-3   19d3509  detailed route,      +21.6     0.0        -4.9      0         0      41,263      106.4      8,294
                     stopped in the ECO
@@ -63,16 +67,20 @@ register and macro clock pin of ``clk`` at SS, at global route where the
 run reached it. The figures marked (a) were read after the clock tree with
 the platform's clock wire estimate, which cts-6 found to read about 49 ps
 more than global route. Hold buffers count both modes' repairs before
-detailed routing. For the cts runs, WNS and hold are after the clock tree's
-timing repair (cts-1 and cts-3: before it, since the repair stopped), and
+detailed routing (eco-1: record-4's count). For record-7 to record-9 they
+are counted after the ECO, on the extracted final database, by the
+project's clock report. For the cts runs, WNS and hold are after the clock
+tree's timing repair (cts-1 and cts-3: before it, since the repair stopped), and
 hold is the worst of SS and FF. record-3 and record-4 give the figures
 after detailed routing, before the ECO; DRC there is the router's count.
 cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7 to record-9, WNS and
 hold are the sign-off command's (hold: eco-1's shift mode at SS, the records' worst over both modes and all corners), DRC is the deck's
 count and skew is read on the extracted final database. record-5's DRC is
 the router's count of markers left in the ECO. record-6, a clean checkout of
-316a46e, was stopped by hand in detailed routing once record-5's database
-had shown that its ECO would stop on DRT-1231 too.
+316a46e, was stopped in detailed routing once record-5's database had shown
+that its ECO would stop on DRT-1231 too. route-2 ran the detailed route on
+cts-4's global route and stopped on pins of the mirrored south banks that
+lay off the M4 tracks. Its record gives no timing figures.
 
 The overflow of place-1 comes from a trial global route with 25% of the
 tracks held back, which the placement report runs. Hold is before any hold

@@ -61,7 +61,7 @@ printf 'FIGURE latency_cycles 21\nBENCH PASS\n' > $work/bench/latency.log
 printf 'FIGURE groups_per_kcycle 850\nBENCH PASS\n' > $work/bench/workload.log
 targets_env="THREADS=$threads FLOW_BUILD=$flow CHECK_ODB=$work/slvt_square_die_clock_mix.odb BENCH_DIR=$work/bench
   LIMITS=signoff/binner.limits.toml RTL_FROZEN=1 UTILIZATION=0.70 UTILIZATION_BAND=$UTILIZATION_BAND
-  SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=60"
+  SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=$CLOCK_SKEW"
 env $targets_env $openroad checks/targets.tcl > $work/targets.log 2>&1
 status=$?
 for item in utilization slvt_share scan_chains outline port_clocks clock_skew latency_cycles groups_per_kcycle; do
@@ -77,11 +77,59 @@ done
 expect_failure "targets, missing SPEF" "FAIL *parasitics *cannot read" $work/targets_spef.log \
   env THREADS=$threads FLOW_BUILD=$flow CHECK_ODB=$flow/8_cts.odb CHECK_SPEF=$work/missing.spef BENCH_DIR=$work/bench \
   LIMITS=signoff/binner.limits.toml RTL_FROZEN=1 UTILIZATION=$UTILIZATION UTILIZATION_BAND=$UTILIZATION_BAND \
-  SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=60 $openroad checks/targets.tcl
+  SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=$CLOCK_SKEW $openroad checks/targets.tcl
+
+# Clock skew over its limit: the final SPEF with ten times the wire
+# resistance on the clock net of the latest clock pin that the final clock
+# report names, and bench logs that meet their goals, so that only the skew
+# can fail.
+mkdir -p $work/bench_met
+printf 'FIGURE latency_cycles 19\nBENCH PASS\n' > $work/bench_met/latency.log
+printf 'FIGURE groups_per_kcycle 969\nBENCH PASS\n' > $work/bench_met/workload.log
+latest=$(sed -n 's/^clk .* latest \([^ ]*\)$/\1/p' $flow/reports/clock/final_SS.txt 2>/dev/null)
+if [ -n "$latest" ] && awk -v register="${latest%/*}" -v pin="${latest##*/}" '
+    /^\*NAME_MAP/ { map = 1 }
+    /^\*D_NET/ { map = 0; slowed = 0 }
+    map && NF == 2 { name = $2; gsub(/\\/, "", name); if (name == register) id = $1 }
+    /^\*(CONN|CAP|RES|END)/ { section = $1 }
+    section == "*CONN" && $1 == "*I" && $2 == id ":" pin { slowed = 1; nets++ }
+    section == "*RES" && slowed && NF == 4 { $4 = 10 * $4 }
+    { print }
+    END { exit nets != 1 }' $flow/final/binner.spef > $work/skewed.spef; then
+  expect_failure "targets, clock skew over ${CLOCK_SKEW} ps" "^FAIL *clock_skew *clk over [0-9]* pins: [0-9.]* ps at SS, limit ${CLOCK_SKEW} ps" $work/targets_skew.log \
+    env THREADS=$threads FLOW_BUILD=$flow CHECK_ODB=$flow/final/binner.odb CHECK_SPEF=$work/skewed.spef BENCH_DIR=$work/bench_met \
+    LIMITS=signoff/binner.limits.toml RTL_FROZEN=1 UTILIZATION=$UTILIZATION UTILIZATION_BAND=$UTILIZATION_BAND \
+    SLVT_SHARE=$SLVT_SHARE CHAIN_LIMIT=$CHAIN_LIMIT CLOCK_SKEW=$CLOCK_SKEW $openroad checks/targets.tcl
+else
+  echo "FAIL targets, clock skew: no clock net of '$latest' (from $flow/reports/clock/final_SS.txt) in $flow/final/binner.spef"
+  failures=$((failures + 1))
+fi
 
 # outline from a database before scan
 expect_failure "outline, netlist before scan" "is not after scan" $work/outline.log \
   env CHECK_ODB=$flow/2_floorplan.odb CHECK_WORK=$work/outline UTILIZATION=$UTILIZATION $openroad checks/outline.tcl
+
+# Bump feed points from the floorplan, compared with the committed copy and
+# then with one feed point moved by 0.1 um. The command is that of make
+# bump-sources-check, whose rule names both files itself.
+bump_sources_check() {
+  cmp -s $1 $2 || { echo "$2 differs from the floorplan's feed points: run make bump-sources"; diff $1 $2 | head -5; return 1; }
+  echo "bump sources match the floorplan"
+}
+mkdir -p $work/bumps
+ln -sf $(realpath $flow/3_pdn.odb) $work/bumps/3_pdn.odb
+if env FLOW_BUILD=$work/bumps THREADS=$threads $openroad flow/bump_sources.tcl > $work/bump_sources.log 2>&1 &&
+    bump_sources_check $work/bumps/power/sources.toml signoff/bump_sources.toml > $work/bump_sources_committed.log 2>&1; then
+  awk '/^sources\.VDD/ && match($0, /\["M7", [0-9.]+/) {
+      $0 = substr($0, 1, RSTART + 6) sprintf("%.3f", substr($0, RSTART + 7, RLENGTH - 7) + 0.1) substr($0, RSTART + RLENGTH)
+    }
+    { print }' signoff/bump_sources.toml > $work/bump_sources_moved.toml
+  expect_failure "bump-sources-check, one feed point moved by 0.1 um" "bump_sources_moved.toml differs from the floorplan's feed points" $work/bump_sources_moved.log \
+    bump_sources_check $work/bumps/power/sources.toml $work/bump_sources_moved.toml
+else
+  echo "FAIL bump-sources-check: the feed points of $flow/3_pdn.odb do not match signoff/bump_sources.toml, see $work/bump_sources.log and $work/bump_sources_committed.log"
+  failures=$((failures + 1))
+fi
 
 # hand-off views: run-time copies with one fault each
 views=${VIEW_DIR:-$flow/views}

@@ -30,13 +30,13 @@ The skew read at placement (155.8 ps) was far above the one at global route
 the globally routed database the two estimates were compared pin by pin
 against the global-route parasitics:
 
-==========================  ===============  ==========  ============  ===========
+==========================  ================  ==========  ============  ===========
 Estimate                    Mean offset (ps)  Sigma (ps)  Skew (ps)     p1 to p99
-==========================  ===============  ==========  ============  ===========
-global route                0                0           106.4         67.9
-platform, 51 ohm/um         -30.4            14.4        155.0         88.2
-M5, 19 ohm/um               +13.7            4.1         103.2         57.3
-==========================  ===============  ==========  ============  ===========
+==========================  ================  ==========  ============  ===========
+global route                0                 0           106.4         67.9
+platform, 51 ohm/um         -30.4             14.4        155.0         88.2
+M5, 19 ohm/um               +13.7             4.1         103.2         57.3
+==========================  ================  ==========  ============  ===========
 
 Fix (cts-7): the clock report estimates clock wires on M5 at placement, as
 the balancing does; a clock gate whose output slew exceeds 50 ps at SS gets

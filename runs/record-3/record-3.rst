@@ -25,8 +25,8 @@ found a scan-enable pin whose access points were all blocked.
 The clock report on the globally routed database (global-route parasitics,
 SS) read a skew of 106.4 ps and 16 clock pins over 60 ps of slew (105 ps
 worst), with the port registers from -28.6 to -3.4 ps of the mean. Of the
-8,294 hold buffers, 4,522 drive a scan input (SI), 3,102 a clock gate's
-enable, 344 a macro input and 326 a flop's D pin. cts-6 gives the tree's
+8,294 hold buffers, 4,522 drive a scan input (SI), 3,102 a logic gate's
+input, 344 a macro input and 326 a flop's D pin. cts-6 gives the tree's
 diagnosis.
 
 Fix: the ECO saves every decap cell's place and orientation, and puts each

@@ -34,8 +34,8 @@ port registers against the mean (ps)   -22.1 to    -19.5 to
 hold buffers                           5,622       5,622
 =====================================  ==========  ==========
 
-Of the 5,622 hold buffers, 3,851 drive a scan input, 1,447 a clock gate's
-enable, 213 a macro input and 111 a flop's D pin. record-3's tree needed
+Of the 5,622 hold buffers, 3,851 drive a scan input, 1,447 a logic gate's
+input, 213 a macro input and 111 a flop's D pin. record-3's tree needed
 8,294.
 
 Two faults stopped the ECO. The retry after DRT-1231 worked as intended,

@@ -55,7 +55,7 @@ cell area                              7,123 um2        none
 The project's clock report on the extracted final database: clk insertion
 396.3 ps mean at SS, skew 59.5 ps over 7,185 pins (the goal is 60 ps), clock
 pin slew 40.3 ps at TT, 6,043 hold buffers (4,033 on scan inputs, 1,684 on
-clock gate enables, 213 on macro inputs, 113 on D pins).
+logic gate inputs, 213 on macro inputs, 113 on D pins).
 
 Unchecked here: the mutant check passed at 29 of 30, and its one survivor
 is still bank 7's request_prim[13] inverted (rtl/bin_bank.sv:83), which the

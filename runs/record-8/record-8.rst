@@ -1,5 +1,5 @@
 Record-8: the bin word check, signed off again from a clean checkout
-===================================================================
+====================================================================
 
 ``make signoff`` in a fresh clone of commit 90d42d5 with an empty build
 folder, eight threads, then ``make views`` and ``signoff run
@@ -75,7 +75,7 @@ The worst shift hold is ``scan_in[17]`` into the scan input of
 ``u_edge_setup.product_q[23]_reg`` at SS. The project's clock report on the
 extracted final database: clk insertion 396.0 ps mean at SS, skew 56.7 ps
 over 7,185 pins (the goal is 60 ps), clock pin slew 41.1 ps at TT, 5,995
-hold buffers (4,011 on scan inputs, 1,658 on clock gate enables, 213 on
+hold buffers (4,011 on scan inputs, 1,658 on logic gate inputs, 213 on
 macro inputs, 113 on D pins).
 
 Unchecked here: the run does not say why the mirroring step differs between

@@ -1,5 +1,5 @@
 Record-9: early Liberty views and a repeatable layout, signed off from a clean checkout
-=====================================================================================
+=======================================================================================
 
 ``make signoff`` in a fresh clone of commit 31ba1a0 with an empty build
 folder, eight threads, then ``make views`` and ``signoff run
@@ -35,14 +35,14 @@ edge, by the gap between that output's late and early arrival, measured in
 the same session without derates. The view check reads both views and now
 judges output hold with the rest.
 
-======================================  ===================  ==================
+======================================  ====================  ==================
 Worst view against flat, output hold    Record-8 (late view)  Record-9 (early
                                                               view)
-======================================  ===================  ==================
-SS                                      +241.2 ps            within 0.31 ps
-TT                                      +169.2 ps            within 0.31 ps
-FF                                      +133.9 ps            within 0.31 ps
-======================================  ===================  ==================
+======================================  ====================  ==================
+SS                                      +241.2 ps             within 0.31 ps
+TT                                      +169.2 ps             within 0.31 ps
+FF                                      +133.9 ps             within 0.31 ps
+======================================  ====================  ==================
 
 The self-test (``make checks-selftest`` on record-9's build folder) shows
 the check failing on the late SS view read with ``-min`` in place of the
@@ -131,7 +131,7 @@ modes, is ``g_bank[4].u_bank.request_lane[2]_reg`` to
 report on the extracted final database: clk insertion 395.7 ps mean at SS,
 skew 57.5 ps over 7,185 pins (the goal is 60 ps), clock pin slew 40.7 ps at
 TT (42.9 ps at SS), 5,993 hold buffers (4,009 on scan inputs, 1,658 on
-clock gate enables, 213 on macro inputs, 113 on D pins). The decap cells
+logic gate inputs, 213 on macro inputs, 113 on D pins). The decap cells
 placed before detailed routing were 58,219 (13,356.8 um2), of which the ECO
 left 57,831 in place.
 

@@ -108,10 +108,13 @@ surviving mutant, which release 1.0.1 closes.
 ## Use
 
 Required tools: the `signoff` command (the project's sign-off), Yosys with
-`read_slang`, OpenROAD, OpenROAD-flow-scripts' asap7 platform in `$FLOW_HOME`
-(read at build time, nothing copied into the repository), Verilator 5,
-Icarus Verilog, KLayout with its Python module in `$PYTHON_EXE`, Python 3,
-and `rumur` for `make model`.
+`read_slang`, OpenROAD and its `sta`, OpenROAD-flow-scripts' asap7 platform
+in `$FLOW_HOME` and the ASAP7 kit in `$PDK_ROOT` (read at build time, nothing
+copied into the repository), Verilator 5, Icarus Verilog, ngspice with the
+kit's BSIM-CMG model for `make decap-report`, KLayout with its Python module
+in `$PYTHON_EXE`, Python 3, and `rumur` for `make model` (Debian's package
+`rumur`, installed by hand, since `make model` runs outside CI). Every
+package that the project needs was served, so nothing stands in for another.
 
 | Command | What it does |
 |---|---|
@@ -121,12 +124,13 @@ and `rumur` for `make model`.
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds` | the flow stages, each restarting from the stage whose inputs changed |
 | `make clock-report` | skew and insertion delay at SS and clock pin slew at TT after the tree, after global route and on the final database |
+| `make decap-report` | the decap capacitance of the final design, from the kit's decap netlists simulated with ngspice at TT |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode and corner, technology LEF and set-up scripts |
 | `make drop` | static IR drop at placement from the bump sources |
 | `make checks` | the project's own sign-off scripts: scan shift simulation through every chain, the four-state reset simulation, the targets that `signoff` does not measure, and the checks of the hand-off views |
 | `make outline` | the core and die outline for 53% utilization, from the placed netlist |
 | `make checks-selftest` | shows each own script failing on a bad input |
-| `make signoff` | the whole flow to GDS and views, the testbench, the clock report, `signoff run` and `make checks` |
+| `make signoff` | the whole flow to GDS and views, the testbench, the clock and decap reports, `signoff run` and `make checks` |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
