@@ -9,7 +9,7 @@ VIEWS = $(FLOW_BUILD)/views
 VIEW_CORNERS = SS TT FF
 VIEW_MODES = func shift
 
-.PHONY: cts route eco final gds views clock-report decap-report
+.PHONY: cts route eco final gds views clock-report decap-report drop-decap
 
 $(eval $(call stage,8_cts,flow/cts.tcl,$(FLOW_BUILD)/7_place.odb,$(CONSTRAINTS)))
 $(eval $(call stage,8_shift_hold,flow/shift_hold.tcl,$(FLOW_BUILD)/8_cts.odb,$(CONSTRAINTS)))
@@ -86,6 +86,15 @@ $(REPORTS)/final/decap.txt: $(STAMPS)/decap.md5
 	$(FLOW_ENV) tclsh flow/decap_report.tcl $(FINAL)/binner.def > $(LOGS)/decap_report.log 2>&1 || (tail -20 $(LOGS)/decap_report.log; exit 1)
 decap-report: $(REPORTS)/final/decap.txt
 	@cat $<
+
+# static IR drop before and after the decap cells, which the detailed
+# route stage places
+$(eval $(call stamp,drop_decap,flow/drop.tcl $(COMMON) $(FLOW_BUILD)/9_global_route.odb $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/power/sources.toml,THREADS=$(THREADS)))
+$(REPORTS)/drop_decap.done: $(STAMPS)/drop_decap.md5
+	$(foreach checkpoint,9_global_route 10_detail_route,CHECKPOINT=$(checkpoint) $(OPENROAD) flow/drop.tcl > $(LOGS)/drop_$(checkpoint).log 2>&1 || { tail -20 $(LOGS)/drop_$(checkpoint).log; exit 1; };)
+	@touch $@
+drop-decap: $(REPORTS)/drop_decap.done
+	@cat $(REPORTS)/drop_9_global_route/drop.txt $(REPORTS)/drop_10_detail_route/drop.txt
 
 cts: $(FLOW_BUILD)/8_cts.odb $(FLOW_BUILD)/8_shift_hold.odb
 route: $(FLOW_BUILD)/10_detail_route.odb

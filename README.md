@@ -127,6 +127,7 @@ package that the project needs was served, so nothing stands in for another.
 | `make decap-report` | the decap capacitance of the final design, from the kit's decap netlists simulated with ngspice at TT |
 | `make views` | the hand-off views in `build/flow/views`: GDS, abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, stand-alone SDC for each mode and corner, technology LEF and set-up scripts |
 | `make drop` | static IR drop at placement from the bump sources |
+| `make drop-decap` | the same static drop at global route and after detailed routing, before and after the decap cells |
 | `make checks` | the project's own sign-off scripts: scan shift simulation through every chain, the four-state reset simulation, the targets that `signoff` does not measure, and the checks of the hand-off views |
 | `make outline` | the core and die outline for 53% utilization, from the placed netlist |
 | `make checks-selftest` | shows each own script failing on a bad input |
