@@ -2,12 +2,16 @@ cts-8: scan chains reordered by clock leaf
 ==========================================
 
 Placement of record-9 (commit 31ba1a0, ``7_place.odb`` of its build), then
-flow/cts.tcl, flow/shift_hold.tcl and flow/route.tcl of commit 63ebea6 and
-the clock report at global route, at eight threads in a scratch build
-folder. Detailed routing was not run here. Its clean-checkout run is
-record-10.
+flow/cts.tcl with the chain reordering, flow/shift_hold.tcl and
+flow/route.tcl, and the clock report at global route, at eight threads in
+a scratch build folder. The script was a draft of commit 63ebea6's that
+lacked its count of removed buffers and the check that such a buffer
+drives the net. Its databases after the tree, the shift-mode repair and
+global route are byte-equal to those of record-10, the clean-checkout run
+of 63ebea6, whose own ``7_place.odb`` is byte-equal to record-9's.
+Detailed routing was not run here.
 
-After the tree, record-9 still put 3,847 of its 5,606 hold buffers on scan
+At global route, 3,847 of record-9's 5,606 hold buffers served scan
 inputs. cts-4 had named the cause: a scan input is fed straight from its
 chain neighbour's QN, the chains were stitched by placement before the tree
 existed, and 4,133 of the 7,214 links joined flops on two different leaves.

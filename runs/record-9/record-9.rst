@@ -82,8 +82,10 @@ record-8's databases, gave byte-equal databases.
 
 To check the whole flow, a second fresh clone of 31ba1a0 ran ``make views``
 at eight threads beside record-9. Every database from the clock tree to
-the final one, the DEF, the netlist, the LEF, the Liberty views and SDC,
-and the GDS apart from its dates were equal (repeat.txt, written by
+the final one, the DEF, the netlist, the LEF, the late and early Liberty
+views at SS and FF, the SDC of both modes at SS, and the GDS apart from its
+dates were equal. The TT views, the other SDC files and the SPEF were not
+compared (repeat.txt, written by
 compare.sh, which was seen to report every database from the clock tree on
 as different against record-8's build folder, and to stop with an error on
 its missing early views). The clock tree stage now writes a
