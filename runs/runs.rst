@@ -60,6 +60,14 @@ record-9   31ba1a0  make signoff from    +36.5     0.0        +5.0      0       
                     a clean checkout
                     (SIGNOFF PASS),
                     release, repeated
+cts-8      (none)   global route         +8.7      0.0        +4.5      0         n/a    41,263      55.1       2,621
+                    (chains reordered
+                    by leaf)
+record-10  63ebea6  make signoff from    +30.1     0.0        +5.0      0         0      41,263      58.5       2,897
+                    a clean checkout
+                    (SIGNOFF FAIL:
+                    record), release
+                    run failed the same
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every
@@ -67,13 +75,13 @@ register and macro clock pin of ``clk`` at SS, at global route where the
 run reached it. The figures marked (a) were read after the clock tree with
 the platform's clock wire estimate, which cts-6 found to read about 49 ps
 more than global route. Hold buffers count both modes' repairs before
-detailed routing (eco-1: record-4's count). For record-7 to record-9 they
+detailed routing (eco-1: record-4's count). For record-7 to record-10 they
 are counted after the ECO, on the extracted final database, by the
 project's clock report. For the cts runs, WNS and hold are after the clock
 tree's timing repair (cts-1 and cts-3: before it, since the repair stopped), and
-hold is the worst of SS and FF. record-3 and record-4 give the figures
+hold is the worst of SS and FF (cts-8: at global route). record-3 and record-4 give the figures
 after detailed routing, before the ECO; DRC there is the router's count.
-cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7 to record-9, WNS and
+cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7 to record-10, WNS and
 hold are the sign-off command's (hold: eco-1's shift mode at SS, the records' worst over both modes and all corners), DRC is the deck's
 count and skew is read on the extracted final database. record-5's DRC is
 the router's count of markers left in the ECO. record-6, a clean checkout of
