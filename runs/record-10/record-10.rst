@@ -117,8 +117,9 @@ global route, no decaps        1.83%       2.19%
 detailed route, 58,879 decaps  1.83%       2.19%
 =============================  ==========  ==========
 
-These are the estimate of commit 4f7c929's flow/drop.tcl (``make
-drop-decap``), run on copies of the databases after the run. The first
+These are the estimate of commit 4f7c929's flow/drop.tcl (the commands of
+``make drop-decap``), run in a scratch folder on links to the finished
+databases while the run's ECO went on. The first
 reading of the same databases, with ``scan_en`` at the timer's default
 activity, gave 3.23% and 3.55% at global route, over the limit, against
 2.69% and 2.98% on record-9's. The default activity toggled every scan
