@@ -68,6 +68,10 @@ record-10  63ebea6  make signoff from    +30.1     0.0        +5.0      0       
                     (SIGNOFF FAIL:
                     record), release
                     run failed the same
+eco-2      (none)   ECO with a 7 ps      +30.1     0.0        +7.0      n/a       0      41,263      n/a        n/a
+                    hold margin on
+                    record-10's routed
+                    database
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every
@@ -84,7 +88,8 @@ after detailed routing, before the ECO; DRC there is the router's count.
 cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7 to record-10, WNS and
 hold are the sign-off command's (hold: eco-1's shift mode at SS, the records' worst over both modes and all corners), DRC is the deck's
 count and skew is read on the extracted final database. record-5's DRC is
-the router's count of markers left in the ECO. record-6, a clean checkout of
+the router's count of markers left in the ECO, and so is eco-2's, whose
+figures are the ECO's own after its last routing. record-6, a clean checkout of
 316a46e, was stopped in detailed routing once record-5's database had shown
 that its ECO would stop on DRT-1231 too. route-2 ran the detailed route on
 cts-4's global route and stopped on pins of the mirrored south banks that
