@@ -10,31 +10,33 @@ scan shift mode at 100 MHz. What is seen at the ports and registers is
 specified in the Binner interface document, and the reasons behind the sizes
 and margins quoted here are in the Binner specification.
 
-The figures below come from run record-10, ``make signoff`` in a fresh
-clone of commit 63ebea6 with an empty build folder on eight threads. That
-commit reorders the scan chains by clock leaf after the clock tree (see
-Scan). The run built the final database, the GDS and the views, and every
-own check passed. The sign-off command passed 28 checks and failed one,
-``record``, which holds the main figures within 2% of those recorded from
-record-9. The reordering took 3,096 hold buffers out and added about 20 mm
-of scan wire, so the cell area came out 3.2% lower and the wire length 4.3%
-higher. ``make views`` then passed on the same build folder, and the release
-run of the sign-off command (``signoff run signoff/binner.toml --release``)
-failed on the same check alone. ``signoff run --record`` on that build
-folder, which writes the figures instead of comparing them, gave SIGNOFF
-PASS.
+The figures below come from run record-11, ``make signoff`` in a fresh
+clone of commit 6a30dda (release 1.0.3) with an empty build folder on eight
+threads. It gave SIGNOFF PASS with 29 checks passing and every own check
+passing, ``make views`` built the views, and the release run of the
+sign-off command (``signoff run signoff/binner.toml --release``) passed.
+That commit's flow reorders the scan chains by clock leaf after the clock
+tree (see Scan).
+
+Record-11, a fresh clone of commit 63ebea6 with the same flow, built the
+same databases, views and GDS, byte for byte (the SPEF and GDS apart from
+their dates, runs/record-11/repeat.txt). Its sign-off run failed only the
+record check, which holds the main figures within 2% of those recorded
+from record-9: the reordering took 3,096 hold buffers out and added about
+20 mm of scan wire, so the cell area came out 3.2% lower and the wire
+length 4.3% higher. ``signoff run --record`` on record-11's build wrote
+the figures anew, and commit 6a30dda holds them.
 
 Record-7 (commit 40cc20f) was the first sign-off from a clean checkout and
 release 1.0, record-8 (commit 90d42d5) was release 1.0.1, and record-9
-(commit 31ba1a0) is release 1.0.2. A second clean build of commit 31ba1a0
-gave the same databases, views and GDS. Record-10's placed database is
-byte-equal to record-9's, and the reordering leaves the clock tree itself as
-it is. From the tree on, the scan order, the hold buffers and the routing
-differ. Each table names its run and database. The only figures that
-record-10's run did not produce are the flow's drop estimates, which
+(commit 31ba1a0) is release 1.0.2. Record-11's placed database is
+byte-equal to record-9's, and the reordering leaves the clock tree itself
+as it is. From the tree on, the scan order, the hold buffers and the
+routing differ. Each table names its run and database. The figures that
+record-11's run did not produce are the flow's drop estimates, which
 ``flow/drop.tcl`` gave separately on record-10's databases (see IR drop
-budget), and one figure of record-8's late Liberty views (see Using the
-Liberty views).
+budget), the build times, which are record-11's, and one figure of
+record-8's late Liberty views (see Using the Liberty views).
 
 Outline
 -------
@@ -42,7 +44,7 @@ Outline
 Coordinates are in um from the die's lower-left corner.
 
 =====================  ======================================================
-Item                   Record-10, final database
+Item                   Record-11, final database
 =====================  ======================================================
 die                    293.76 x 146.88 um (43,147 um2), long side west to east
 core                   289.44 x 142.56 um, 2.16 um inside the die on every side
@@ -68,7 +70,7 @@ and spreads it evenly over its span on the layer's track grid. Bits go in
 ascending order, so bit 0 of a bus is its southmost or westmost pin. Every
 pin is a 0.024 um wide rectangle reaching 0.2 um in from the die edge. West
 and east pins are on M4, north and south pins on M5. The tables give each
-pin's centre along its edge in record-10's final DEF, and record-10's LEF
+pin's centre along its edge in record-11's final DEF, and record-11's LEF
 check found the abstract LEF's 537 signal pins at the same places.
 
 The vertex stream is on the west edge, M4, from y 8.364 to 57.948, 131 pins
@@ -140,7 +142,7 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. M1 and M2
 carry the cell rails, M5 straps run north to south over the whole core and
 join the macros' M4 supply bars, and M6 (east to west) and M7 (north to
-south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-10's final
+south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-11's final
 DEF holds these widths and pitches:
 
 ======  ==========  ==========  ==========================================
@@ -157,11 +159,11 @@ M7      vertical    0.544       7.2, halved to 3.6 west of the bank rows
 
 The chip's supply lands on the M7 straps, which the abstract LEF gives as
 the VDD and VSS pins. Each VSS strap runs 0.64 um west of its VDD strap,
-with 0.096 um between them. In record-10 the 47 VDD straps are centred at
+with 0.096 um between them. In record-11 the 47 VDD straps are centred at
 x = 4.8 + 3.6 k up to 48.0, then at x = 48.0 + 7.2 k up to 285.6, and the
 last one at 289.2. The VDD straps run from y 4.528 to 141.872 and the VSS
 straps from y 3.888 to 141.232. Over the middle band the M6 and M7 straps
-of record-10 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
+of record-11 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
 525 of 2,871), against the specification's 20%, which leaves room for the
 wide buses to cross.
 
@@ -174,7 +176,7 @@ VSS bumps (i from 0 to 5, j from 0 to 2). Each bump lands on a 16 x 16 um
 footprint centred on its point, and every M7 strap of its net that crosses
 the footprint is fed there, on the footprint's centre line. These points are
 the sources of the sign-off drop analysis. ``flow/bump_sources.tcl`` finds
-them on the grid and ``signoff/bump_sources.toml`` holds them. Record-10's
+them on the grid and ``signoff/bump_sources.toml`` holds them. Record-11's
 run did not include the script, but the M7 straps under each footprint in
 its final DEF are the ones that the committed file lists, and its sign-off
 fed the grid at the file's 54 VDD and 45 VSS points. The script, run on
@@ -182,7 +184,7 @@ record-10's power grid for the flow's drop estimates, wrote the same points.
 
 =====  ==============================  ===================  ===========
 Net    Bump columns (x, um)            Straps under a bump  Feed points
-                                       (record-10)          (record-10)
+                                       (record-11)          (record-11)
 =====  ==============================  ===================  ===========
 VDD    12.5                            5                    15
 VDD    62.5, 112.5, 162.5              3                    27
@@ -211,8 +213,8 @@ and the bump landings.
 =========================================  ====  ================  =================
 Analysis                                   Rail  Block             Left for the chip
 =========================================  ====  ================  =================
-sign-off, record-10 final database         VDD   13.26 mV (1.89%)  7.74 mV
-sign-off, record-10 final database         VSS   15.29 mV (2.18%)  5.71 mV
+sign-off, record-11 final database         VDD   13.26 mV (1.89%)  7.74 mV
+sign-off, record-11 final database         VSS   15.29 mV (2.18%)  5.71 mV
 flow estimate, record-10 placement         VDD   12.17 mV (1.74%)  8.83 mV
 flow estimate, record-10 placement         VSS   13.84 mV (1.98%)  7.16 mV
 flow estimate, record-10 global route      VDD   12.84 mV (1.83%)  8.16 mV
@@ -221,13 +223,13 @@ flow estimate, record-10 detailed route    VDD   12.84 mV (1.83%)  8.16 mV
 flow estimate, record-10 detailed route    VSS   15.34 mV (2.19%)  5.66 mV
 =========================================  ====  ================  =================
 
-The sign-off rows are the sign-off command's static drop at TT on record-10's
+The sign-off rows are the sign-off command's static drop at TT on record-11's
 final database, with the block's power from the sustained workload on the
 final netlist. The worst VDD point is at a clock buffer near the east end
 of the middle band (x 285.2, y 67.2), and the worst VSS point at the clock
 buffer of bank 4's macro near the north edge (x 165.6, y 144.7). The
 estimate rows are the flow's own analysis, ``flow/drop.tcl``, on record-10's
-databases. ``make drop`` runs it on the placed database, and ``make
+databases, which are byte-equal to record-11's. ``make drop`` runs it on the placed database, and ``make
 drop-decap`` on the global route database and on the detailed route
 database, which holds the 58,879 decap cells placed before routing. It
 works at TT with placement parasitics estimated on each database, holds
@@ -236,11 +238,11 @@ decaps draw no current in a static analysis, since the kit's Liberty files
 hold no decap cell, so the drop is the same before and after them. Both
 analyses count the specification's 3 and 5 mW for each macro (63 mW in
 all). Sign-off adds it to the macros' own Liberty power (54.6 mW in
-record-10), while the estimate counts it in place of that power. Both feed
+record-11), while the estimate counts it in place of that power. Both feed
 the grid at the points above, 54 for VDD and 45 for VSS.
 
 =========================================  ==========
-Power at TT, sign-off, final database      record-10
+Power at TT, sign-off, final database      record-11
 =========================================  ==========
 block, sustained workload                  130.0 mW
 macros, Liberty power and the 63 mW        117.6 mW
@@ -248,7 +250,7 @@ clock network                              4.3 mW
 registers and other logic                  8.1 mW
 =========================================  ==========
 
-The final database of record-10 holds 58,588 decap cells (13,537.2 um2),
+The final database of record-11 holds 58,588 decap cells (13,537.2 um2),
 which add 219.1 pF between VDD and VSS. That figure takes the kit's
 layout-extracted cell netlists, simulated at TT (0.7 V, AC at 1 MHz), and
 the schematic netlists give 161.1 pF (``make decap-report``).
@@ -271,7 +273,7 @@ the register tree, aimed 20 ps ahead of their registers.
 
 The chip's tree balances the block's clock pins against the insertion delays
 below. They come from the project's clock report (``flow/clock_report.tcl``)
-on record-10's final database with its SPEF, over every register and macro
+on record-11's final database with its SPEF, over every register and macro
 clock pin, clock gates aside. The report gives late arrivals, with the
 constraints' 5% late derate.
 
@@ -293,7 +295,7 @@ on ``cfg_clk``, against the specification's 60 ps. The sign-off
 figures of the same database are:
 
 ==============================================  ==================  ==========
-Figure (sign-off, final database)               record-10           Limit
+Figure (sign-off, final database)               record-11           Limit
 ==============================================  ==================  ==========
 largest clock pin slew at TT                    45.75 ps            60 ps
 port register farthest from the mean arrival    19.7 ps early, SS   50 ps
@@ -389,7 +391,7 @@ arrival. The constraints take the register clock pin nearest that mean as
 their reference, with its late arrival for maximum delays and its early
 arrival for minimum delays. The hand-off SDC generator
 (``flow/handoff_sdc.tcl``) measures these on the routed database and writes
-them to ``clock_arrival.txt`` in the views folder. In the views of record-10,
+them to ``clock_arrival.txt`` in the views folder. In the views of record-11,
 in ps from the clock pin:
 
 =============  ======  ==========  ================  ================
@@ -410,10 +412,10 @@ mean of the clock report above is higher, since it counts late arrivals
 only.
 
 The flow chooses the shift-mode reference as in the functional mode, from
-all registers, as sign-off does. In record-10's ``clock_arrival.txt`` the
+all registers, as sign-off does. In record-11's ``clock_arrival.txt`` the
 shift rows are the same as the functional rows above, with the same
 reference pin for each clock and corner, so the table serves both modes.
-Record-10's check of the hand-off SDC (``make view-sdc``) found its worst
+Record-11's check of the hand-off SDC (``make view-sdc``) found its worst
 setup and hold slacks, over the whole block and on the input and output
 paths, within 0.04 ps of the project's constraints in both modes at every
 corner.
@@ -422,7 +424,7 @@ The sign-off command holds every register on a port path within 5% of its
 clock's period of the mean at every corner. That is 50 ps for ``clk`` in the
 functional mode, and 500 ps for ``cfg_clk`` and for both clocks in the shift
 mode, where they run at 10 ns. The register farthest from the mean in
-record-10 is given with the clock figures above.
+record-11 is given with the clock figures above.
 
 Modes and constraints
 ---------------------
@@ -462,7 +464,7 @@ chain holds the flops of one clock. Within each chain the flops follow the
 clock tree's leaves, since the flow reorders the chains after the tree, and
 a chip-level ATPG flow reads that order from the block's netlist. The order
 belongs to this layout and changes with any new placement or tree.
-Record-10's final database has 32 chains of 80 to 232 flops, as ``make
+Record-11's final database has 32 chains of 80 to 232 flops, as ``make
 scan-sim`` traced them:
 
 ========================  ===========  ======  =============  ===============
@@ -486,12 +488,12 @@ for each flop and each inverter on its path. ``make scan-sim``
 (``checks/scan_netlist.tcl`` and ``checks/scan_sim.tcl``) traces every
 chain in a database, writes each chain's clock, length and inversion to
 ``build/checks/scan/chains.txt``, and shifts every chain in simulation.
-The last column of the chain table above is that inversion. In record-10
+The last column of the chain table above is that inversion. In record-11
 the checks ran on the final database, with the ECO's hold buffers on the
 scan inputs in place.
 
 ======================================  =============================================
-Check                                   Record-10, final database
+Check                                   Record-11, final database
 ======================================  =============================================
 chain structure                         PASS, 32 chains, 7,246 flops, longest 232
 shift simulation of every chain         PASS, 32 chains without a mismatch
@@ -521,7 +523,7 @@ every path into or out of a macro, such as the bank's read, forward and
 increment into the pending-write register, which the specification takes as
 the tightest path. It also covers the clock skew, which counts the macros'
 clock pins, and the power and IR drop, whose macro power is the
-specification's and not the model's. The worst setup path of record-10 at
+specification's and not the model's. The worst setup path of record-11 at
 SS (+30.1 ps, from the coverage walker's ``credit_count[7]_reg`` to the
 enable of the bank crossbar's broadcast clock gate) touches no macro.
 
@@ -572,7 +574,7 @@ corner's pair is read with ``read_liberty -corner``. Paths between
 registers inside the block are not in the views. The block's sign-off
 covers them.
 
-Record-10's view check (``make view-liberty``) compared the two views of
+Record-11's view check (``make view-liberty``) compared the two views of
 each corner with the flat routed block at that corner on sampled ports of
 every interface. Setup and hold at the inputs and at the outputs agreed
 within 0.31 ps at every corner. The views carry no on-chip variation, and
@@ -596,7 +598,7 @@ Views
 -----
 
 ``make views`` runs the flow from the technology set-up to the GDS and
-writes the hand-off views into ``build/flow/views``. Record-10's views folder
+writes the hand-off views into ``build/flow/views``. Record-11's views folder
 holds these files:
 
 ==============================  ===============================================
@@ -660,50 +662,45 @@ routed nothing.
 Open items
 ----------
 
-Record-10 is not signed off, since its sign-off run and its release run
-failed the record check. The pending list, ``signoff/pending``, is empty, so
-any miss fails a sign-off run.
+Record-11 is signed off. The pending list, ``signoff/pending``, is empty,
+so any miss fails a sign-off run.
 
 =================================================  ==========================
-Run record-10                                      Result
+Run record-11                                      Result
 =================================================  ==========================
-``signoff run`` verdict                            SIGNOFF FAIL, 28 checks
-                                                   pass, ``record`` fails, 5
-                                                   have nothing to judge
+``signoff run`` verdict                            SIGNOFF PASS, 29 checks
+                                                   pass, 5 have nothing to
+                                                   judge
 own scripts (``make checks``)                      every one passes
 ``make views``                                     passes
-``signoff run signoff/binner.toml --release``      SIGNOFF FAIL, 28 checks
-                                                   pass, ``record`` fails, 5
-                                                   have nothing to judge
-``signoff run --record``                           SIGNOFF PASS, 28 checks
-                                                   pass, 6 have nothing to
-                                                   judge
+``signoff run signoff/binner.toml --release``      SIGNOFF PASS
 =================================================  ==========================
 
-The record check failed on the cell area (6,894.1 um2 against 7,119.9 um2
-recorded, within 142 um2) and on the wire length (385,186 um against 369,322
-um, within 7,390 um). The five checks without anything to judge are frozen,
-antenna, rebuilt, levels and faults. In the run with ``--record`` the record
-check is a sixth, since it writes the figures and compares none. The own
-scripts are the scan structure and shift simulation, the four-state reset
-run, the targets, and the checks of the LEF, Liberty and SDC views.
+The five checks without anything to judge are frozen, antenna, rebuilt,
+levels and faults. The own scripts are the scan structure and shift
+simulation, the four-state reset run, the targets, and the checks of the
+LEF, Liberty and SDC views.
 
-The following stay open or unmeasured in record-10:
+The following stay open or unmeasured in record-11:
 
 * The skew of ``clk`` at SS is 58.5 ps against the specification's goal
-  of 60 ps. The flow repeats exactly, as a second clean build of commit
-  31ba1a0 showed, but the 1.5 ps left can move with any change of the flow
-  or the design. The chain reordering moved it by 1.0 ps.
+  of 60 ps. The flow repeats exactly, as record-10 and record-11 showed,
+  but the 1.5 ps left can move with any change of the flow or the design.
+  The chain reordering moved it by 1.0 ps.
 * The smallest timing margins of the block are the hold at FF, +5.0 ps in
   both modes, from ``u_record_queue.hold_data[81]_reg`` into
   ``g_bank[15].u_bank.header_capture_reg/SI``, the hold at TT, +9.3 ps in
   both modes, and the shift-mode hold at SS, +9.4 ps, from ``scan_in[5]``
   into ``g_bank[13].u_bank.pending_data[12]_reg/SI``. At the pins the
   smallest functional hold margin at FF is +6.37 ps on the inputs
-  (record-10's SDC check of the views). These come on top of the
+  (record-11's SDC check of the views). These come on top of the
   specification's 10 ps of hold uncertainty. A chip-level flat timing run,
   with other parasitics, drivers and clock slews at the boundary, can take a
   few ps of them, so the chip's own run has to show that they hold there.
+  The ECO with a 7 ps hold margin, run on record-10's routed database,
+  reached +7.0 ps at FF in both modes with 328 more cells and the same
+  setup slack (run eco-2), but no clean-checkout run of it exists, so
+  release 1.0.3 keeps the 5 ps margin.
 * Dynamic drop was not measured. The leakage of the decap cells is not
   counted in the power, since the kit's Liberty files hold no decap cell.
   The sign-off power also leaves out glitch power, as its activity comes
@@ -711,7 +708,7 @@ The following stay open or unmeasured in record-10:
 * Every figure that rests on the fakeram macros is an estimate, since
   their Liberty view is typical only (see SRAMs). None of the hold paths
   above touches a macro.
-* The Liberty views carry no on-chip variation. Record-10's view check puts
+* The Liberty views carry no on-chip variation. Record-11's view check puts
   the difference with the 5% derate at up to +24.1 ps (see Using the
   Liberty views).
 * ``optimize_mirroring`` gave a different result from run to run at the

@@ -8,73 +8,79 @@ covered 32x32 tile to that tile's bin list, writing the lists out on a
 ASAP7 stack (M1 to M7) at 1.0 GHz, with 19 SRAM macros, on a die of
 293.76 x 146.88 um.
 
-![routed layout](runs/record-9/route.png)
+![routed layout](runs/record-11/route.png)
 
-The routed block of run record-9 (signal layers M2 to M4): the 16 bank
+The routed block of run record-11 (signal layers M2 to M4): the 16 bank
 macros in two rows along the north and south edges, the input queue in the
 north-west corner, the output queue pair in the east, and the logic in the
 band between the rows.
 
 ## Targets
 
-Figures from run record-9: `make signoff` in a fresh clone of commit
-31ba1a0 with an empty build folder. It gave **SIGNOFF PASS** (29 checks
+Figures from run record-11: `make signoff` in a fresh clone of commit
+6a30dda with an empty build folder. It gave **SIGNOFF PASS** (29 checks
 passed, 5 not applicable) and every own script passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +36.5 ps (func, SS), +371.6 ps (shift, SS) | record-9 |
-| Hold, functional | at SS and FF, 10 ps | +13.8 ps SS, +8.6 ps TT, +5.0 ps FF | record-9 |
-| Hold, scan shift | at SS and FF, 10 ps | +6.8 ps SS, +5.0 ps FF | record-9 |
-| Port registers | within 50 ps of the mean clock arrival | 21.5 ps at SS (571 registers) | record-9 |
-| Clock slew | at most 60 ps at TT | 40.7 ps | record-9 |
-| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 57.5 ps (extracted), insertion 395.7 ps mean | record-9 |
-| Throughput | at least 900 groups per kcycle | 969 | record-9 |
-| Latency | at most 20 cycles | 19 | record-9 |
-| Size | about 50,000 cells | 42,225 cells after synthesis, 51,111 placed | record-9 |
-| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-9 |
-| Static IR drop | at most 3% per rail | VDD 1.90%, VSS 2.18% from the bump feed points | record-9 |
-| Vt mix | SLVT at most 25% of cells | 0% | record-9 |
-| Layers | M1 to M7, nothing above | no net above M7 | record-9 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-9 |
-| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-9 |
-| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the floorplan check and the LEF check | record-9 |
-| Testbench | mutants caught, coverage | 30 of 30 and 20 of 20 mutants, 99.78% of lines, 99.44% of branches | record-9 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +30.1 ps (func, SS), +369.9 ps (shift, SS) | record-11 |
+| Hold, functional | at SS and FF, 10 ps | +11.7 ps SS, +9.3 ps TT, +5.0 ps FF | record-11 |
+| Hold, scan shift | at SS and FF, 10 ps | +9.4 ps SS, +5.0 ps FF | record-11 |
+| Port registers | within 50 ps of the mean clock arrival | 19.7 ps at SS (571 registers) | record-11 |
+| Clock slew | at most 60 ps at TT | 45.7 ps | record-11 |
+| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 58.5 ps (extracted), insertion 398.4 ps mean | record-11 |
+| Throughput | at least 900 groups per kcycle | 969 | record-11 |
+| Latency | at most 20 cycles | 19 | record-11 |
+| Size | about 50,000 cells | 42,225 cells after synthesis, 48,013 placed | record-11 |
+| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-11 |
+| Static IR drop | at most 3% per rail | VDD 1.89%, VSS 2.18% from the bump feed points | record-11 |
+| Vt mix | SLVT at most 25% of cells | 0% | record-11 |
+| Layers | M1 to M7, nothing above | no net above M7 | record-11 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-11 |
+| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-11 |
+| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the LEF check on the final design (and by the floorplan check on the placed design in CI) | record-11 |
+| Testbench | mutants caught, coverage | 30 of 30 and 20 of 20 mutants, 99.78% of lines, 99.44% of branches | record-11 |
 
 Runs and their figures are in [runs/](runs/runs.rst), which gives the commit
-of each run. The excerpt of record-9's log is runs/record-9/excerpt.txt.
+of each run. The excerpt of record-11's log is runs/record-11/excerpt.txt.
 
 ## Status
 
 RTL freeze: the RTL of commit b11b1f8 is frozen.
 
 Closed: the floorplan at the frozen outline, a clock tree of our own
-(flow/cts.tcl: skew 57.5 ps and 5,993 hold buffers in record-9, against
-172.9 ps and 8,341 in record-1), shift-mode hold, decap cells before
-detailed routing (58,219 cells, 13,357 um2 in record-9), an ECO stage that
-routes each pass in a session of its own and retries a pass that the router
-stops on DRT-1231 (needed once in record-8), the hand-off views with their
+(flow/cts.tcl: skew 58.5 ps in record-11, against 172.9 ps in record-1),
+scan chains reordered along the tree's leaves after it is built, which cut
+the hold buffers to 2,897 (5,993 in record-9 and 8,341 in record-1),
+shift-mode hold, decap cells before detailed routing (58,879 cells,
+13,596 um2, and 219.1 pF in the 58,588 that the final design keeps, in
+record-11), the static drop before and after them, an ECO stage that routes
+each pass in a session of its own and retries a pass that the router stops
+on DRT-1231 (needed once in record-11), the hand-off views with their
 three checks, early Liberty views for hold at the block's outputs, the
 integration notes, and every mutant of the draw (the testbench's bin word
 check catches bank 7's `request_prim[13]` inverted, the last survivor).
-The layout repeats exactly: a second fresh clone of record-9's commit, run
-beside it at eight threads, gave the same databases, views and GDS
-(runs/record-9/repeat.txt). `signoff/pending` is empty.
+The layout repeats exactly: record-10 and record-11, two fresh clones of
+the same flow, gave the same databases, views and GDS
+(runs/record-11/repeat.txt). `signoff/pending` is empty.
 
 Open:
 
-- The clock skew meets its 60 ps goal with 2.5 ps to spare (record-9).
+- The clock skew meets its 60 ps goal with 1.5 ps to spare (record-11).
   Every run of that commit gives the same figure, but a change of the flow
   can move it.
 - The smallest timing margins are a few ps (hold +5.0 ps at FF in both
-  modes, shift hold +6.8 ps at SS), on top of the 10 ps hold uncertainty.
-  A chip-level timing run with other boundary parasitics has to confirm
-  them.
+  modes, the ECO's margin), on top of the 10 ps hold uncertainty, where
+  flat chip-level timing can read hold inside a block 4 to 6 ps worse. The
+  ECO with a 7 ps margin on record-10's routed database reached +7.0 ps at
+  FF in both modes with 328 more cells and no loss of setup (run eco-2),
+  but it is not in this release, since no clean-checkout run of it has
+  been made.
 - Not measured: dynamic drop, and the decap cells' leakage, which the
   kit's Liberty views do not hold. Every figure that rests on the fakeram
   macros is an estimate, since their timing view is typical only.
 - The Liberty views carry no on-chip variation. With the 5% derate on both
-  sides they read up to 24.1 ps more slack than the flat block (record-9,
+  sides they read up to 24.1 ps more slack than the flat block (record-11,
   SS).
 - `optimize_mirroring` gave different results from run to run when it ran
   at the end of the clock tree stage's session. It now runs on a freshly
@@ -83,19 +89,32 @@ Open:
 - The bin word check of the testbench looks into the bank macro models and
   runs in Verilator builds only. The own checks that use the models in
   Icarus do not make it.
+- The flow's own final timing summary (flow/finish.tcl, both corners in one
+  session) reads input hold at FF as +1.5 ps on `lw_ready`, where the
+  sign-off command reads +5.0 ps or more on every input. The two count the
+  port delays from different registers. The sign-off figure is the one
+  signed off. The difference was not traced further.
 
 ## Releases
 
-Release 1.0.2 is commit 31ba1a0. From a fresh clone of it with an empty
-build folder (run record-9), `make signoff` gave SIGNOFF PASS with every
+Release 1.0.3 is commit 6a30dda. From a fresh clone of it with an empty
+build folder (run record-11), `make signoff` gave SIGNOFF PASS with every
 own script passing, `make views` built the hand-off views, and
 `signoff run signoff/binner.toml --release` gave SIGNOFF PASS with the
-release bars (runs/record-9/release_excerpt.txt). runs/signoff.csv comes
-from `signoff run --record` on that build. It adds the early Liberty views
-and moves the cell mirroring after the clock tree into the next stage, so
-its layout differs from 1.0.1's in placement detail and its views replace
-1.0.1's. The RTL and the testbench are those of 1.0.1. The items under Open
-are not sign-off failures, and nothing is pending.
+release bars (runs/record-11/release_excerpt.txt). runs/signoff.csv comes
+from `signoff run --record` on record-10's build, the same layout, and
+the same command on record-11's build wrote it unchanged. The
+release reorders the scan chains after the clock tree, so its layout
+differs from 1.0.2's from the tree on, its scan order differs, and its
+views replace 1.0.2's. The RTL and the testbench are those of 1.0.2.
+Record-10, a fresh clone of commit 63ebea6 with the same flow, failed only
+the record check, since the change moved the cell area and wire length
+past its 2%. The items under Open are not sign-off failures, and nothing is
+pending.
+
+Release 1.0.2 is commit 31ba1a0 (run record-9, SIGNOFF PASS, release run
+passed, runs/record-9/release_excerpt.txt). It added the early Liberty
+views.
 
 Release 1.0.1 is commit 90d42d5 (run record-8, SIGNOFF PASS, release run
 passed, runs/record-8/release_excerpt.txt). It added the testbench's bin
