@@ -223,23 +223,24 @@ flow estimate, record-10 detailed route    VDD   12.84 mV (1.83%)  8.16 mV
 flow estimate, record-10 detailed route    VSS   15.34 mV (2.19%)  5.66 mV
 =========================================  ====  ================  =================
 
-The sign-off rows are the sign-off command's static drop at TT on record-11's
-final database, with the block's power from the sustained workload on the
-final netlist. The worst VDD point is at a clock buffer near the east end
-of the middle band (x 285.2, y 67.2), and the worst VSS point at the clock
-buffer of bank 4's macro near the north edge (x 165.6, y 144.7). The
-estimate rows are the flow's own analysis, ``flow/drop.tcl``, on record-10's
-databases, which are byte-equal to record-11's. ``make drop`` runs it on the placed database, and ``make
-drop-decap`` on the global route database and on the detailed route
-database, which holds the 58,879 decap cells placed before routing. It
-works at TT with placement parasitics estimated on each database, holds
-``scan_en`` low and sets every register output to a 10% toggle rate. The
-decaps draw no current in a static analysis, since the kit's Liberty files
-hold no decap cell, so the drop is the same before and after them. Both
-analyses count the specification's 3 and 5 mW for each macro (63 mW in
-all). Sign-off adds it to the macros' own Liberty power (54.6 mW in
-record-11), while the estimate counts it in place of that power. Both feed
-the grid at the points above, 54 for VDD and 45 for VSS.
+The sign-off rows are the sign-off command's static drop at TT on
+record-11's final database, with the block's power from the sustained
+workload on the final netlist. The worst VDD point is at a clock buffer near
+the east end of the middle band (x 285.2, y 67.2), and the worst VSS point
+at the clock buffer of bank 4's macro near the north edge (x 165.6, y
+144.7). The estimate rows are the flow's own analysis, ``flow/drop.tcl``, on
+record-10's databases, which are byte-equal to record-11's. ``make drop``
+runs it on the placed database, and ``make drop-decap`` on the global route
+database and on the detailed route database, which holds the 58,879 decap
+cells placed before routing. It works at TT with placement parasitics
+estimated on each database, holds ``scan_en`` low and sets every register
+output to a 10% toggle rate. The decaps draw no current in a static
+analysis, since the kit's Liberty files hold no decap cell, so the drop is
+the same before and after them. Both analyses count the specification's 3
+and 5 mW for each macro (63 mW in all). Sign-off adds it to the macros' own
+Liberty power (54.6 mW in record-11), while the estimate counts it in place
+of that power. Both feed the grid at the points above, 54 for VDD and 45 for
+VSS.
 
 =========================================  ==========
 Power at TT, sign-off, final database      record-11

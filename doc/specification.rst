@@ -431,14 +431,14 @@ about 400 to 450 ps at SS. Run record-11 measured 398.4 ps mean on the
 extracted final design, a little under this estimate. The goal for the skew
 over all register and macro clock pins is 60 ps at SS: 10 ps of balancing
 tolerance around the target, up to 25 ps of rounding to whole delay cells,
-about 10 ps of wire skew within a leaf, and the macros' 20 ps lead. The 5% of groups later than the target
-are left as they are, and they set the skew (see the README for the
-measured figure). A target at the 80th percentile left 72 ps of skew at
-placement, and one at the 98th needed 6,047 hold buffers in the functional
-repair against about 5,000 at the 95th (run cts-7). The flow's
-clock report (flow/clock_report.tcl) gives skew and insertion delay at SS
-and clock pin slew at TT after the tree, after global route and on the
-extracted final design.
+about 10 ps of wire skew within a leaf, and the macros' 20 ps lead. The 5%
+of groups later than the target are left as they are, and they set the skew
+(see the README for the measured figure). A target at the 80th percentile
+left 72 ps of skew at placement, and one at the 98th needed 6,047 hold
+buffers in the functional repair against about 5,000 at the 95th (run
+cts-7). The flow's clock report (flow/clock_report.tcl) gives skew and
+insertion delay at SS and clock pin slew at TT after the tree, after global
+route and on the extracted final design.
 
 A scan flop's SI is fed straight from its chain neighbour's QN, so that
 path is a clock-to-output alone (about 38 ps at FF) against the SI hold

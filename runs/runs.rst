@@ -79,26 +79,28 @@ eco-2      (none)   ECO with a 7 ps      +30.1     0.0        +7.0      n/a     
                     database
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
-Skew is the project's own figure (flow/clock_report.tcl) over every
-register and macro clock pin of ``clk`` at SS, at global route where the
-run reached it. The figures marked (a) were read after the clock tree with
-the platform's clock wire estimate, which cts-6 found to read about 49 ps
-more than global route. Hold buffers count both modes' repairs before
-detailed routing (eco-1: record-4's count). For record-7 to record-11 they
-are counted after the ECO, on the extracted final database, by the
-project's clock report. For the cts runs, WNS and hold are after the clock
-tree's timing repair (cts-1 and cts-3: before it, since the repair stopped), and
-hold is the worst of SS and FF (cts-8: at global route). record-3 and record-4 give the figures
-after detailed routing, before the ECO; DRC there is the router's count.
-cts-6 read record-3's tree and has no row of its own. For eco-1 and record-7 to record-11, WNS and
-hold are the sign-off command's (hold: eco-1's shift mode at SS, the records' worst over both modes and all corners), DRC is the deck's
-count and skew is read on the extracted final database. record-5's DRC is
-the router's count of markers left in the ECO, and so is eco-2's, whose
-figures are the ECO's own after its last routing. record-6, a clean checkout of
-316a46e, was stopped in detailed routing once record-5's database had shown
-that its ECO would stop on DRT-1231 too. route-2 ran the detailed route on
-cts-4's global route and stopped on pins of the mirrored south banks that
-lay off the M4 tracks. Its record gives no timing figures.
+Skew is the project's own figure (flow/clock_report.tcl) over every register
+and macro clock pin of ``clk`` at SS, at global route where the run reached
+it. The figures marked (a) were read after the clock tree with the
+platform's clock wire estimate, which cts-6 found to read about 49 ps more
+than global route. Hold buffers count both modes' repairs before detailed
+routing (eco-1: record-4's count). For record-7 to record-11 they are
+counted after the ECO, on the extracted final database, by the project's
+clock report. For the cts runs, WNS and hold are after the clock tree's
+timing repair (cts-1 and cts-3: before it, since the repair stopped), and
+hold is the worst of SS and FF (cts-8: at global route). record-3 and
+record-4 give the figures after detailed routing, before the ECO; DRC there
+is the router's count. cts-6 read record-3's tree and has no row of its own.
+For eco-1 and record-7 to record-11, WNS and hold are the sign-off command's
+(hold: eco-1's shift mode at SS, the records' worst over both modes and all
+corners), DRC is the deck's count and skew is read on the extracted final
+database. record-5's DRC is the router's count of markers left in the ECO,
+and so is eco-2's, whose figures are the ECO's own after its last routing.
+record-6, a clean checkout of 316a46e, was stopped in detailed routing once
+record-5's database had shown that its ECO would stop on DRT-1231 too.
+route-2 ran the detailed route on cts-4's global route and stopped on pins
+of the mirrored south banks that lay off the M4 tracks. Its record gives no
+timing figures.
 
 The overflow of place-1 comes from a trial global route with 25% of the
 tracks held back, which the placement report runs. Hold is before any hold

@@ -62,7 +62,9 @@ integration notes, and every mutant of the draw (the testbench's bin word
 check catches bank 7's `request_prim[13]` inverted, the last survivor).
 The layout repeats exactly: record-10 and record-11, two fresh clones of
 the same flow, gave the same databases, views and GDS
-(runs/record-11/repeat.txt). `signoff/pending` is empty.
+(runs/record-11/repeat.txt). `signoff/pending` is empty. CI (`.ci/run`)
+on a fresh clone of commit e5dcce0 with an empty `HOME` passed its five
+steps in 496 s.
 
 Open:
 
