@@ -17,32 +17,40 @@ $(eval $(call stage,9_global_route,flow/route.tcl,$(FLOW_BUILD)/8_shift_hold.odb
 $(eval $(call stage,10_detail_route,flow/detail_route.tcl,$(FLOW_BUILD)/9_global_route.odb,))
 $(FLOW_BUILD)/10_detail_route.spef: $(FLOW_BUILD)/10_detail_route.odb
 
-# timing ECO on the routed database, one session for each mode, then a
-# second pass in each; every edit is routed in a session of its own, again
-# from the edited database after DRT-1231 (status 3)
+# timing ECO on the routed database, one session for each mode and corner,
+# then a second pass in each; every edit is routed in a session of its own,
+# again from the edited database after DRT-1231 (status 3)
 define eco_session
-	MODE=$(1) PASS=$(2) $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_$(1)_$(2).log 2>&1 || (tail -20 $(LOGS)/11_eco_$(1)_$(2).log; exit 1)
+	MODE=$(1) CORNER=$(2) PASS=$(3) $(OPENROAD) flow/eco.tcl > $(LOGS)/11_eco_$(1)_$(2)_$(3).log 2>&1 || (tail -20 $(LOGS)/11_eco_$(1)_$(2)_$(3).log; exit 1)
 	for attempt in 1 2 3 4; do \
-	  MODE=$(1) PASS=$(2) $(OPENROAD) flow/eco_route.tcl > $(LOGS)/11_eco_route_$(1)_$(2)_$$attempt.log 2>&1; status=$$?; \
+	  MODE=$(1) CORNER=$(2) PASS=$(3) $(OPENROAD) flow/eco_route.tcl > $(LOGS)/11_eco_route_$(1)_$(2)_$(3)_$$attempt.log 2>&1; status=$$?; \
 	  [ $$status -eq 3 ] || break; \
-	done; [ $$status -eq 0 ] || { tail -20 $(LOGS)/11_eco_route_$(1)_$(2)_$$attempt.log; exit 1; }
+	done; [ $$status -eq 0 ] || { tail -20 $(LOGS)/11_eco_route_$(1)_$(2)_$(3)_$$attempt.log; exit 1; }
 endef
 $(eval $(call stamp,11_eco,flow/eco.tcl flow/eco_route.tcl flow/eco_census.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/10_detail_route.odb $(FLOW_BUILD)/10_detail_route.spef,THREADS=$(THREADS)))
 $(FLOW_BUILD)/11_eco.odb: $(STAMPS)/11_eco.md5
 	@mkdir -p $(LOGS)
 	@date +%s > $(LOGS)/11_eco.start
-	$(call eco_session,func,1)
-	$(call eco_session,shift,1)
-	$(call eco_session,func,2)
-	$(call eco_session,shift,2)
+	rm -rf $(REPORTS)/eco
+	$(call eco_session,func,slow,1)
+	$(call eco_session,func,fast,1)
+	$(call eco_session,shift,slow,1)
+	$(call eco_session,shift,fast,1)
+	$(call eco_session,func,slow,2)
+	$(call eco_session,func,fast,2)
+	$(call eco_session,shift,slow,2)
+	$(call eco_session,shift,fast,2)
 	@echo "11_eco $$(( $$(date +%s) - $$(cat $(LOGS)/11_eco.start) )) s" >> $(LOGS)/runtimes.txt
 
-# fill, final database, DEF, netlist and parasitics
-$(eval $(call stamp,final,flow/finish.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/11_eco.odb,THREADS=$(THREADS)))
+# fill, final database, DEF, netlist and parasitics, then the timing
+# summary, one session for each mode and corner
+$(eval $(call stamp,final,flow/finish.tcl flow/final_timing.tcl $(COMMON) $(CONSTRAINTS) $(FLOW_BUILD)/11_eco.odb,THREADS=$(THREADS)))
 $(FINAL)/binner.odb: $(STAMPS)/final.md5
 	@mkdir -p $(LOGS)
 	@date +%s > $(LOGS)/final.start
 	$(OPENROAD) flow/finish.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,MODE=$(mode) CORNER=$(corner) $(OPENROAD) flow/final_timing.tcl > $(LOGS)/final_timing_$(mode)_$(corner).log 2>&1 || { tail -20 $(LOGS)/final_timing_$(mode)_$(corner).log; exit 1; };))
+	cat $(REPORTS)/final/fill.txt $(foreach mode,func shift,$(foreach corner,SS TT FF,$(REPORTS)/final/timing_$(mode)_$(corner).txt)) > $(REPORTS)/final/summary.txt
 	@echo "final $$(( $$(date +%s) - $$(cat $(LOGS)/final.start) )) s" >> $(LOGS)/runtimes.txt
 $(FINAL)/binner.def $(FINAL)/binner.v $(FINAL)/binner.spef $(FINAL)/binner.sdc: $(FINAL)/binner.odb
 

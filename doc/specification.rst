@@ -454,14 +454,22 @@ The hold buffers left serve logic paths. The macros ask 50 ps of hold on
 every input, which a register one or two gates ahead cannot give at FF, and
 short paths between registers on different leaves pay for the skew. Hold is
 repaired with a 5 ps margin after the tree, in shift mode and after global
-route, and the ECO stage on the routed design mends what extraction shows.
-Extraction reads hold at FF about 11 ps worse than global route did
-(record-4: +3.4 ps at global route, -8.1 ps after detailed routing). The
-ECO runs one pass in each mode with ``repair_timing`` and then a second pass
-in each that gives every pin still under the margin a BUFx2 of its own.
-Each pass is routed in a session of its own, since the router can stop on a
-pin without an access point (DRT-1231) and does not recover within the
-session (run record-5).
+route, and the ECO stage on the routed design mends what extraction shows
+against the margin given under Timing margins below. Extraction reads hold
+at FF about 11 ps worse than global route did (record-4: +3.4 ps at global
+route, -8.1 ps after detailed routing).
+
+The ECO runs one session for each mode and corner, SS ahead of FF. The
+first pass repairs with ``repair_timing``, and a second pass gives every
+pin still under the margin a BUFx2 of its own. Each session loads a single
+corner, as sign-off does. The port budgets count from the register nearest
+the mean clock arrival, and with two corners loaded that register is chosen
+for both at once, which put the budgets up to 4 ps away from sign-off's
+(run eco-3). A session at FF cannot see setup at SS, so the SS session
+ahead of it lists the endpoints with less than 40 ps of setup slack at SS,
+and their nets take no hold buffer at FF. Each edit is routed in a session
+of its own, since the router can stop on a pin without an access point
+(DRT-1231) and does not recover within the session (run record-5).
 
 Scan is full scan with muxed scan flops, in chains of at most 400 flops of
 one clock each. The number of chains follows from the flop count of the
@@ -482,6 +490,14 @@ Timing margins
 Setup is checked at SS (0.63 V, 100 C) with 5% on-chip variation and 30 ps
 of uncertainty, and hold at SS and FF with 10 ps. The SRAMs have a typical
 view only, so they carry a 10% derate and their figures are estimates.
+
+The block is closed with 7 ps of hold slack at SS and FF in both modes. A
+chip times the block flat among its own logic, and the sign-off command's
+help (closing, ASAP7) gives hold inside a block as 4 to 6 ps worse there
+than in the block alone. The margin takes the worst of that, 6 ps, and
+1 ps more for the difference allowed between the flow's own timing, which
+the ECO repairs against, and sign-off's. The ECO stage repairs to this
+margin (``hold_margin`` in flow/eco.tcl).
 
 The tightest path is the bank's: macro clock-to-output (about 240 ps with
 derate), the wire to the bank logic, the forward select, the 22-bit increment

@@ -510,9 +510,8 @@ foreach corner {slow fast} {
   report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/hold_$corner.txt
 }
 foreach clock {clk cfg_clk} {
-  lassign [::clock_arrival::measure $clock] name pins means
-  dict for {corner seconds} $means {
-    lappend summary [format "%-7s mean register clock arrival at %s: %.1f ps" $clock $corner [expr {$seconds * 1e12}]]
+  foreach corner {slow fast} {
+    lappend summary [format "%-7s mean register clock arrival at %s: %.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
   }
 }
 write_report $reports/summary.txt [join $summary \n]

@@ -1,28 +1,31 @@
 # Timing ECO on the routed database by sizing and buffering, with incremental routing
 source [file join [file dirname [info script]] common.tcl]
+source [file join [file dirname [info script]] eco_census.tcl]
 
-# The functional session starts from the routed database and the shift
-# session from its result. Each reads the parasitics that were extracted
-# beside its input, because extraction in this session would drop the
-# router's patches from the database that it writes.
+# The functional session at SS starts from the routed database and every
+# other session from the result before it. Each reads the parasitics that
+# were extracted beside its input, because extraction in this session would
+# drop the router's patches from the database that it writes.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 if {$mode ni {func shift}} { error "MODE must be func or shift, not $mode" }
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+if {$corner ni {slow fast}} { error "CORNER must be slow or fast, not $corner" }
 
 # A second pass mends what the first one's extraction shows: its
 # new nets were repaired without parasitics.
 set pass [expr {[info exists ::env(PASS)] ? $::env(PASS) : 1}]
-set source [expr {$mode eq "func" && $pass == 1 ? "10_detail_route" : "11_eco"}]
-set label [expr {$pass == 1 ? $mode : "${mode}_$pass"}]
+set source [expr {$mode eq "func" && $corner eq "slow" && $pass == 1 ? "10_detail_route" : "11_eco"}]
+set label [eco_label $mode $corner $pass]
 read_checkpoint $source
-define_corners slow fast
-foreach {corner name} {slow SS fast FF} {
-  foreach file [liberty_files $name] { read_liberty -corner $corner $file }
-}
-# The parasitics come ahead of the constraints, since the port budgets'
-# reference register is chosen from the clock arrivals as the SDC is read.
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/$source.spef
-}
+
+# one corner a session
+# The port budgets count from the register nearest the mean clock arrival,
+# chosen as the SDC is read, so the parasitics come first. With two corners
+# loaded that register is chosen for both at once, and the budgets then
+# differ from sign-off's by up to 4 ps (run eco-3).
+define_corners $corner
+foreach file [liberty_files [dict get {slow SS fast FF} $corner]] { read_liberty -corner $corner $file }
+read_spef -corner $corner $build_dir/$source.spef
 set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
@@ -32,12 +35,11 @@ file mkdir $reports
 set block [ord::get_db_block]
 file delete $build_dir/11_eco_edit.odb $build_dir/11_eco_retry.txt
 
-source [file join [file dirname [info script]] eco_census.tcl]
-
+# hold is judged against the margin that the chip's timing needs
+set hold_margin 7
 proc failing {counts} {
-  foreach key {setup_slow setup_fast hold_slow hold_fast} {
-    if {[dict get $counts $key] < 0} { return 1 }
-  }
+  global corner hold_margin
+  if {[dict get $counts setup_$corner] < 0 || [dict get $counts hold_$corner] < $hold_margin} { return 1 }
   return [expr {[dict get $counts slew] + [dict get $counts capacitance] + [dict get $counts fanout] > 0}]
 }
 
@@ -68,10 +70,22 @@ proc net_terminals {} {
   return $terminals
 }
 
-set before [census $reports/${label}_violators_before.txt]
+set before [census $reports/${label}_violators_before.txt $corner]
 set summary [list "# Written by flow/eco.tcl ($label) from $build_dir/$source.odb, extracted parasitics" "before the ECO"]
-lappend summary {*}[census_lines $before]
+lappend summary {*}[census_lines $before $corner]
 puts [join $summary \n]
+
+# setup at SS seen from FF
+# A session at FF cannot see setup at SS, so the SS session ahead of it
+# lists the endpoints with less than 40 ps of setup there, and their nets
+# take no hold buffer at FF.
+set guard_file $reports/${mode}_setup_guard.txt
+if {$corner eq "slow"} {
+  write_setup_guard $guard_file
+  set guarded {}
+} else {
+  set guarded [read_setup_guard $guard_file]
+}
 
 if {![failing $before]} {
   lappend summary "nothing to fix, $source written unchanged as 11_eco"
@@ -105,13 +119,15 @@ set terminals [net_terminals]
 # Unchanged nets keep their extracted parasitics, and the nets that the
 # repairs make get none (EST-0027), so the margins are small. The figures
 # after the ECO come from a new extraction.
-set hold_margin 5
 set_wire_parasitics
 global_route -start_incremental
 if {$pass == 1} {
+  set guarded_nets [guarded_nets $guarded]
+  if {[llength $guarded_nets]} { set_dont_touch $guarded_nets }
   repair_design
   repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
+  if {[llength $guarded_nets]} { unset_dont_touch $guarded_nets }
 } else {
   # hold buffers by hand
   # Once it has changed a net, repair_timing judges the rest on wire-load
@@ -120,15 +136,17 @@ if {$pass == 1} {
   # delay buffer of its own, unless its setup slack cannot take one.
   set hold_buffer BUFx2_ASAP7_75t_R
   set short {}
-  foreach corner {slow fast} {
-    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
-        -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-      set pin [get_property $path endpoint]
-      dict set short [get_full_name $pin] $pin
-    }
+  foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+    set pin [get_property $path endpoint]
+    dict set short [get_full_name $pin] $pin
   }
   set index 0
   dict for {name pin} $short {
+    if {$name in $guarded} {
+      lappend summary "hold at $name left short: setup slack at SS under 40 ps"
+      continue
+    }
     set setup [get_property $pin slack_max]
     if {$setup < 40} {
       lappend summary "hold at $name left short: setup slack $setup ps"
@@ -136,8 +154,8 @@ if {$pass == 1} {
     }
     set net [get_nets -of_objects $pin]
     insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
-      -buffer_name eco_hold_$index -net_name eco_hold_net_$index
-    lappend summary "hold buffer eco_hold_$index at $name"
+      -buffer_name eco_hold_${label}_$index -net_name eco_hold_net_${label}_$index
+    lappend summary "hold buffer eco_hold_${label}_$index at $name"
     incr index
   }
 }

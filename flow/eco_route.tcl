@@ -3,8 +3,9 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] eco_census.tcl]
 
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
 set pass [expr {[info exists ::env(PASS)] ? $::env(PASS) : 1}]
-set label [expr {$pass == 1 ? $mode : "${mode}_$pass"}]
+set label [eco_label $mode $corner $pass]
 set reports $build_dir/reports/eco
 if {![file exists $build_dir/11_eco_edit.odb]} {
   puts "no edited database, nothing to route"
@@ -68,27 +69,22 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/11_eco.spef
 
-# timing after
-define_corners slow fast
-foreach {corner name} {slow SS fast FF} {
-  foreach file [liberty_files $name] { read_liberty -corner $corner $file }
-}
-foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/11_eco.spef
-}
+# timing after, at the session's corner
+define_corners $corner
+foreach file [liberty_files [dict get {slow SS fast FF} $corner]] { read_liberty -corner $corner $file }
+read_spef -corner $corner $build_dir/11_eco.spef
 set ::clock_tree_built 1
 read_constraints $mode
 set_propagated_clock [all_clocks]
-set after [census $reports/${label}_violators_after.txt]
-set lines [list "after the ECO" {*}[census_lines $after]]
+set after [census $reports/${label}_violators_after.txt $corner]
+set lines [list "after the ECO" {*}[census_lines $after $corner]]
 foreach name $retried {
   lappend lines "router stopped on a pin of $name without an access point, its wire destroyed and routed again"
 }
 lappend lines "router violations: $violations" "antenna violations: $antennas"
-foreach corner {slow fast} {
-  report_checks -scenes $corner -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${label}_setup_$corner.txt
-  report_checks -scenes $corner -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${label}_hold_$corner.txt
-}
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $reports/${label}_setup.txt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded > $reports/${label}_hold.txt
+if {$corner eq "slow"} { write_setup_guard $reports/${mode}_setup_guard.txt }
 set channel [open $reports/${label}_summary.txt a]
 puts $channel [join $lines \n]
 close $channel

@@ -17,30 +17,40 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 read_spef $spef
 
-# reference pins and their arrivals
-# The port delays of the block's own constraints count from the clock
-# arrival at one register, the one nearest the registers' mean, which
-# at_mean_arrival of the sign-off helper keeps in ::clock_arrival::chosen.
-# Here that arrival goes into each delay as a number: the late arrival for
-# -max and the early one for -min, which is how the timer takes a
-# reference pin.
-set arrivals {}
-foreach {key pin} [array get ::clock_arrival::chosen] {
-  set clock [lindex [split $key ,] 0]
-  if {[dict exists $arrivals $clock]} { error "constraints/$mode.sdc takes two reference pins for $clock" }
-  set early [get_property $pin arrival_min_rise]
-  set late [get_property $pin arrival_max_rise]
-  dict set arrivals $clock [dict create pin [get_full_name $pin] early $early late $late \
-    mean [mean_clock_arrival $clock]]
-}
-if {![dict size $arrivals]} { error "constraints/$mode.sdc set no port delay against a reference pin" }
-
 proc read_text {path} {
   set channel [open $path]
   set text [read $channel]
   close $channel
   return $text
 }
+
+# reference pins and their arrivals
+# The port delays of the block's own constraints count from the clock
+# arrival at the register nearest the registers' mean. The same register
+# is found here among the rising-edge registers of each clock, by the
+# arrival midway between early and late. That arrival goes into each delay
+# as a number: the late arrival for -max and the early one for -min, which
+# is how the timer takes a reference pin.
+proc reference_register {clock mean} {
+  set ranked {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    lappend ranked [list [expr {abs(($early + $late) / 2 - $mean)}] [get_full_name $pin] $early $late]
+  }
+  if {![llength $ranked]} { error "no rising-edge register on $clock" }
+  return [lrange [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] 1 end]
+}
+
+set arrivals {}
+foreach line [split [read_text constraints/$mode.sdc] \n] {
+  if {![regexp {^set \w+ \[at_mean_arrival (\w+)\]$} $line -> clock] || [dict exists $arrivals $clock]} continue
+  set mean [mean_clock_arrival $clock]
+  lassign [reference_register $clock $mean] pin early late
+  dict set arrivals $clock [dict create pin $pin early $early late $late mean $mean]
+}
+if {![dict size $arrivals]} { error "constraints/$mode.sdc set no port delay against a reference pin" }
 
 # one delay command with the reference pin written out
 proc numeric_delay {command clock side value objects} {
