@@ -118,9 +118,7 @@ if {$role eq "flat"} {
   time_design
   read_spef $spef
   set lines {}
-  dict for {key slack} [sample_slacks] { lappend lines [list derated {*}$key $slack] }
-  unset_timing_derate
-  dict for {key slack} [sample_slacks] { lappend lines [list nominal {*}$key $slack] }
+  dict for {key slack} [sample_slacks] { lappend lines [list {*}$key $slack] }
   write_text $figures [join $lines \n]
   puts "REPORT flat $corner: [llength $lines] figures in $figures"
   exit 0
@@ -175,14 +173,14 @@ set_measured_slews
 time_design
 
 # worst difference of view against flat over the figures that match
-proc worst_difference {model flat derate interface items} {
+proc worst_difference {model flat interface} {
   set worst 0.0
   set where ""
   set missing {}
   dict for {key slack} $model {
     lassign $key key_interface port direction item
-    if {$key_interface ne $interface || "$direction $item" ni $items} continue
-    set reference [dict get $flat [list $derate {*}$key]]
+    if {$key_interface ne $interface} continue
+    set reference [dict get $flat $key]
     if {$slack eq "" || $reference eq ""} {
       if {$slack ne $reference} { lappend missing "$port $item" }
       continue
@@ -196,30 +194,33 @@ proc worst_difference {model flat derate interface items} {
   return [list $worst $where $missing]
 }
 
-# The views hold nominal arcs, the late clock-to-output in the view read
-# with -max and the early one in the view read with -min. Judged: setup and
-# hold at the sampled inputs and outputs without derates. Reported: what the
-# 5% derate adds on the flat design that the views do not carry.
+# The views carry the block's 5% variation, so the chip times the block's
+# instance without derates of its own, and the SDC's derates stay on
+# everything else. Judged: setup and hold at the sampled inputs and outputs,
+# view so read against the flat design with the derates. Reported: the
+# view with the SDC's derates on the instance too, as a chip that leaves
+# out the instance's derate would time it.
 set flat {}
 foreach line [split [string trim [read_text $figures]] \n] {
   dict set flat [lrange $line 0 end-1] [lindex $line end]
 }
+set doubled [sample_slacks]
+set_timing_derate -cell_delay -early 1.0 [get_cells_kept u_binner]
+set_timing_derate -cell_delay -late 1.0 [get_cells_kept u_binner]
+set model [sample_slacks]
 set results {}
 set lines {}
-set derated [sample_slacks]
-unset_timing_derate
-set nominal [sample_slacks]
-foreach {derate model} [list derated $derated nominal $nominal] {
-  dict for {key slack} $model { lappend lines [list $derate {*}$key $slack [dict get $flat [list $derate {*}$key]]] }
+dict for {key slack} $model {
+  lappend lines [list {*}$key $slack [dict get $doubled $key] [dict get $flat $key]]
 }
 foreach {interface inputs outputs} $samples {
-  lassign [worst_difference $nominal $flat nominal $interface {{input setup} {input hold} {output setup} {output hold}}] worst where missing
+  lassign [worst_difference $model $flat $interface] worst where missing
   set verdict [expr {abs($worst) <= $tolerance && ![llength $missing] ? "PASS" : "FAIL"}]
   lappend results $verdict
   puts [format "%-6s %-17s worst difference %+.2f ps, at most %s (%s)%s" $verdict $corner/$interface $worst $tolerance $where \
     [expr {[llength $missing] ? ", timed on one side only: [lrange $missing 0 3]" : ""}]]
-  lassign [worst_difference $derated $flat derated $interface {{input setup} {input hold} {output setup} {output hold}}] worst where
-  puts [format "REPORT %-17s with the 5%% derate on both sides %+.2f ps (%s)" $corner/$interface $worst $where]
+  lassign [worst_difference $doubled $flat $interface] worst where
+  puts [format "REPORT %-17s with the derates on the view's instance too %+.2f ps (%s)" $corner/$interface $worst $where]
 }
 
 write_text $work/${corner}_compared.txt [join $lines \n]

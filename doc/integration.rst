@@ -35,8 +35,9 @@ as it is. From the tree on, the scan order, the hold buffers and the
 routing differ. Each table names its run and database. The figures that
 record-11's run did not produce are the flow's drop estimates, which
 ``flow/drop.tcl`` gave separately on record-10's databases (see IR drop
-budget), the build times, which are record-11's, and one figure of
-record-8's late Liberty views (see Using the Liberty views).
+budget), the build times, which are record-11's, one figure of record-8's
+late Liberty views, and the figures of run views-3, which wrote the Liberty
+views anew from record-11's final database (see Using the Liberty views).
 
 Outline
 -------
@@ -315,7 +316,8 @@ a port reaches only under a ``set_max_delay``, as these two are.
 
 The Liberty views give each clock pin a minimum and a maximum clock tree
 path of their own, which a timer or tree builder at the chip can take as
-the pin's insertion delay. The two clocks are never balanced
+the pin's insertion delay. They hold the early and late latency with the
+block's derates (see On-chip variation). The two clocks are never balanced
 against each other. Every crossing between them is bounded inside the block
 by a ``set_max_delay`` of one core period without a hold check, so the chip
 needs no timed path between them.
@@ -546,18 +548,18 @@ Using the Liberty views
 -----------------------
 
 The Liberty views model the block at its pins in the functional mode, two
-files a corner. OpenSTA's timing model generator gives each clock-to-output
-arc one delay, taken from the late arrival at the output, so
-``binner_CORNER.lib`` holds the late delays and serves setup.
-``binner_CORNER_early.lib`` holds the same model with each output's
-clock-to-output lowered to its early arrival and serves hold. A timer reads
-the first with ``read_liberty -max`` and the second with ``read_liberty
--min``. Read through the late view alone, hold at the block's outputs would
-show up to 241.2 ps too much slack at SS (record-8). Both views are written
-without the drivers that the constraints put on the inputs
-(BUFx4f_ASAP7_75t_R), because the generator would otherwise count that
-driver into every arc from an input, the clock pins' arcs included. At the
-top level the user adds what the views leave out:
+files a corner. ``binner_CORNER.lib`` holds the late clock-to-output delays
+and serves setup, and ``binner_CORNER_early.lib`` holds the early ones and
+serves hold. Both hold the same setup and hold arcs at the inputs. A timer
+reads the first with ``read_liberty -max`` and the second with
+``read_liberty -min``. OpenSTA's timing model generator gives each output
+one clock-to-output delay, the late one, so the early view is made from it
+in the same session. Read through the late view alone, hold at the block's
+outputs would show up to 241.2 ps too much slack at SS (record-8). Both
+views are written without the drivers that the constraints put on the
+inputs (BUFx4f_ASAP7_75t_R), because the generator would otherwise count
+that driver into every arc from an input, the clock pins' arcs included. At
+the top level the user adds what the views leave out:
 
 * The chip's own driver and wire at each input, and its load at each
   output. The block was closed with BUFx4f_ASAP7_75t_R on every input and
@@ -575,25 +577,87 @@ corner's pair is read with ``read_liberty -corner``. Paths between
 registers inside the block are not in the views. The block's sign-off
 covers them.
 
-Record-11's view check (``make view-liberty``) compared the two views of
-each corner with the flat routed block at that corner on sampled ports of
-every interface. Setup and hold at the inputs and at the outputs agreed
-within 0.31 ps at every corner. The views carry no on-chip variation, and
-with the 5% derate on both sides they gave the following extra slack, the
-worst over the vertex and list interfaces:
+On-chip variation
+~~~~~~~~~~~~~~~~~
 
-=======  ========================================
-Corner   Port paths with the 5% derate (ps)
-=======  ========================================
-SS       +24.1 (``vtx_tlast`` setup)
-TT       +18.1 (``vtx_tlast`` hold)
-FF       +14.3 (``vtx_tlast`` hold)
-=======  ========================================
+The views carry the block's own 5% on-chip variation in full, with the 10%
+on the SRAMs. The chip therefore times the block's instance without
+derates of its own, while its derates stay on everything else. After the
+chip's own ``set_timing_derate`` commands, the instance's cell derate is
+set back to 1 (``u_binner`` stands for the chip's instance name):
 
-The register port's figure is smaller, at most +12.34 ps at SS. Any path at
-the pins whose margin is smaller than this should therefore be timed with
-the hand-off SDC on the block's netlist and SPEF rather than through the
-views.
+.. code-block:: tcl
+
+   set_timing_derate -cell_delay -early 1.0 [get_cells u_binner]
+   set_timing_derate -cell_delay -late 1.0 [get_cells u_binner]
+
+OpenSTA takes an instance's derate ahead of the global one, as the view
+check below shows at every corner. A chip that
+also derates timing checks (``-cell_check``) sets that to 1 on the instance
+as well. Left with the chip's derates, the clock-to-output arcs would carry
+the variation twice. In run views-3 that took up to 38.3 ps of slack at SS
+from the output paths (28.4 ps at TT, 22.6 ps at FF). The setup and hold
+arcs at the inputs are timing checks and take no cell derate.
+
+The generator sets the derates aside, so its model is nominal.
+``flow/views.tcl`` keeps it as ``build/flow/reports/views/binner_CORNER_nominal.lib``,
+which is not a hand-off view, and times the block in the same session
+with the constraints' derates and without them. The input delays count
+from the clock port for this, as in the hand-off SDC, since the reference
+register's own derated arrival belongs to the chip's side of the budget.
+Each table of the nominal model is then shifted by what the derates change:
+
+==========================  ==================================================
+Arc                         Shift
+==========================  ==================================================
+input setup and hold        the slack that the derates take from the input's
+                            paths, for each edge of the input
+late clock-to-output        derated late arrival less the nominal late
+                            arrival, for each edge of the output
+early clock-to-output       derated early arrival less the nominal late
+                            arrival, for each edge of the output
+clock tree paths            derated early and late latency of the clock over
+                            its registers less the nominal ones
+==========================  ==================================================
+
+Every arc of the model is shifted, and ``flow/views.tcl`` stops with an
+error on an arc that it cannot measure or place. The figures for each port
+are written to ``build/flow/reports/views/variation_CORNER.txt``. The
+largest in run views-3, which wrote the views from record-11's final
+database, are below (ps). The clock tree paths are those of ``clk``, whose
+maximum, for example, grew from 383.4 to 402.6 ps at SS for a rising edge.
+
+======  ===========  ==========  ===============  ===============  ==================
+Corner  Input setup  Input hold  Clock-to-output  Clock-to-output  ``clk`` tree path
+                                 late             early            min, max
+======  ===========  ==========  ===============  ===============  ==================
+SS      +24.1        +25.0       +38.2            -32.2            -16.5, +20.7
+TT      +17.7        +18.1       +27.6            -24.1            -12.3, +15.2
+FF      +14.2        +14.5       +22.2            -19.9            -9.9, +12.5
+======  ===========  ==========  ===============  ===============  ==================
+
+A shift is constant over a table. The clock-to-output tables run over the
+load at the output, and their shift is exact at the block's own 4 fF. At a
+larger load the extra delay of the output's last stage is carried without
+its derate, about 11 ps at 92 fF on ``lw_valid`` at SS, so a chip load well
+above 4 fF needs a buffer of the chip's or margin for that part.
+
+The view check (``make view-liberty``) reads the views in this way and
+compares them with the flat routed block under the hand-off SDC with its
+derates, on sampled ports of every interface. In run views-3, setup and
+hold at the inputs and at the outputs agreed within 0.34 ps at every
+corner. Record-11's views were written before the views carried the
+variation, and against the derated block they read up to 24.1 ps too much
+slack at SS (``vtx_tlast`` setup), 18.1 ps at TT and 14.3 ps at FF, and up
+to 12.3 ps on the register port.
+
+======  ======================================  ===============================
+Corner  Record-11 views, worst difference (ps)  Views-3, worst difference (ps)
+======  ======================================  ===============================
+SS      +24.1 (``vtx_tlast`` setup)             +0.34 (``cfg_rdata[0]`` setup)
+TT      +18.1 (``vtx_tlast`` hold)              +0.33 (``lw_valid`` setup)
+FF      +14.3 (``vtx_tlast`` hold)              +0.34 (``lw_valid`` setup)
+======  ======================================  ===============================
 
 Views
 -----
@@ -625,6 +689,9 @@ File                            Contents
 ``rc.tcl``, ``tracks.tcl``      wire resistance and capacitance, and routing
                                 tracks, of M1 to M7
 ==============================  ===============================================
+
+Record-11's Liberty views hold nominal arcs. The views that the flow writes
+now carry the block's variation (see On-chip variation).
 
 The seven-metal set-up is built from the installed kit by
 ``flow/tech.tcl``, which the views' ``tech.lef``, ``rc.tcl`` and
@@ -709,9 +776,10 @@ The following stay open or unmeasured in record-11:
 * Every figure that rests on the fakeram macros is an estimate, since
   their Liberty view is typical only (see SRAMs). None of the hold paths
   above touches a macro.
-* The Liberty views carry no on-chip variation. Record-11's view check puts
-  the difference with the 5% derate at up to +24.1 ps (see Using the
-  Liberty views).
+* The Liberty views carry the block's variation as a constant shift over
+  each table, exact at the block's 4 fF output load (see On-chip
+  variation). Run views-3 wrote them from record-11's final database, and
+  no ``make views`` from a clean checkout has built them yet.
 * ``optimize_mirroring`` gave a different result from run to run at the
   end of the clock tree stage's session, and repeats on a database just
   read, where the flow now runs it. The cause inside the tool was not

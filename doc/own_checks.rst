@@ -187,11 +187,13 @@ register    ``cfg_req``, ``cfg_we``, ``cfg_addr[0]``,  ``cfg_ack``, ``cfg_rdata[
 ==========  =========================================  ====================================
 
 For each interface, the setup and hold slack of the paths from the sampled
-inputs and to the sampled outputs must agree within 5 ps. Both sides are
-compared without derates, because ``write_timing_model`` sets the derates
-aside and the views hold nominal arcs. The difference with the 5% derate on
-both sides, which the views do not carry, is reported at every corner for
-the integration notes and not judged.
+inputs and to the sampled outputs must agree within 5 ps. The flat design is
+timed with the SDC's derates. The views carry the block's variation, so they
+are read as the integration notes tell the chip to read them: the SDC's
+derates stay on, and the cell derate of the views' instance is set to 1,
+early and late. The difference with the SDC's derates on the instance too,
+which counts the variation twice, is reported at every corner and not
+judged.
 
 Hand-off SDC
 ------------
@@ -244,6 +246,9 @@ the FF Liberty view in place of the     interfaces differ by more than
 SS one                                  5 ps
 the late SS view read with ``-min``     output hold differs by more than
 as well, in place of the early one      5 ps
+the nominal SS model of                 interfaces differ by more than
+``write_timing_model`` in place of the  5 ps
+late view, without the variation
 the SS hand-off SDC with every minimum  hold slack differs from the
 input delay at 0, leaving out the       project's constraints
 clock arrival

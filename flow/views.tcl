@@ -13,8 +13,7 @@ read_spef $spef
 # the clock ports' too, so the views are written without the SDC's drivers.
 # Every input gets the slew that its driver gives instead, as
 # flow/handoff_sdc.tcl measured it, since ideal edges at the clock ports
-# make the views' clock arrivals early. write_timing_model also sets the
-# derates aside, so the arcs are nominal.
+# make the views' clock arrivals early.
 rename set_driving_cell set_driving_cell_kept
 proc set_driving_cell {args} {}
 set ::clock_tree_built 1
@@ -38,55 +37,188 @@ foreach port [all_inputs] {
 }
 read_spef $spef
 
-# Liberty model
-write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $views/${design_top}_$corner.lib
-puts "wrote $views/${design_top}_$corner.lib"
+# nominal Liberty model
+# write_timing_model sets the derates aside, so its arcs are nominal. It is
+# kept beside the input slews, and the views below add the variation to it.
+set nominal $build_dir/reports/views/${design_top}_${corner}_nominal.lib
+write_timing_model -library_name ${design_top}_$corner -cell_name $design_top $nominal
+set channel [open $nominal]
+set model [split [string trimright [read $channel]] \n]
+close $channel
 
-# early Liberty model
-# write_timing_model gives each output one clock-to-output delay, the late
-# one, which hides hold misses at the chip's registers behind the outputs.
-# The early view, for read_liberty -min, takes each output's arcs lowered by
-# the gap between its late and its early arrival, measured without derates.
-unset_timing_derate
+proc arc_kind {type} {
+  switch -regexp -matchvar match $type {
+    {^(setup|hold)_(rising|falling)$} { return [lindex $match 1] }
+    {^(rising|falling)_edge$} { return output }
+    {^(min|max)_clock_tree_path$} { return $type }
+  }
+  return ""
+}
+
+proc clock_of {port} {
+  set clocks [lmap clock [all_clocks] {
+    if {$port ni [lmap source [get_property $clock sources] { get_full_name $source }]} continue
+    get_property $clock name
+  }]
+  if {[llength $clocks] != 1} { error "port $port is the source of [llength $clocks] clocks" }
+  return [lindex $clocks 0]
+}
+
+# arcs of the model by port
+set arcs {}
+foreach line $model {
+  regexp {^\s+pin\("(.+)"\) \{$} $line -> pin
+  if {[regexp {^\s+timing\(\) \{$} $line]} { set related $pin }
+  regexp {^\s+related_pin : "(.+)";$} $line -> related
+  if {[regexp {^\s+timing_type : (\w+);$} $line -> type]} {
+    set kind [arc_kind $type]
+    if {$kind eq ""} { error "$nominal: $pin has a $type arc, which the views cannot carry variation on" }
+    if {[dict exists $arcs $pin $kind]} { error "$nominal: $pin has two $kind arcs" }
+    dict set arcs $pin $kind [clock_of $related]
+  }
+}
+
+# The variation is measured with every input delay at 0 from its arc's
+# clock, as the hand-off SDC counts its delays, and not from the reference
+# register, whose own derated arrival belongs to the chip's side of the
+# budget.
 unset_path_exceptions -to [get_ports scan_out*]
-set gaps {}
-foreach port [all_outputs] {
-  set name [get_full_name $port]
-  foreach {edge option} {rise -rise_to fall -fall_to} {
-    set arrivals {}
-    foreach side {max min} {
-      foreach path [find_timing_paths $option $port -path_delay $side -unconstrained -group_path_count 1 -endpoint_path_count 1] {
-        lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+dict for {pin kinds} $arcs {
+  foreach kind {setup hold} {
+    if {[dict exists $kinds $kind]} { set_input_delay 0 -clock [get_clocks [dict get $kinds $kind]] [get_ports $pin] }
+  }
+}
+
+# timing of each arc in ps: the worst slack from an input edge, the arrival
+# at an output edge, and the latency of a clock over its registers
+proc port_timing {} {
+  global arcs
+  set timing {}
+  dict for {pin kinds} $arcs {
+    set port [get_ports $pin]
+    dict for {kind clock} $kinds {
+      if {$kind in {setup hold}} {
+        set side [expr {$kind eq "setup" ? "max" : "min"}]
+        foreach edge {rise fall} {
+          set slacks {}
+          foreach path [find_timing_paths -${edge}_from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+            set captured [get_property [get_property $path endpoint_clock] name]
+            if {$captured ne $clock} { error "a $kind path from $pin ends at $captured, its arc is to $clock" }
+            lappend slacks [get_property $path slack]
+          }
+          if {[llength $slacks]} { dict set timing $pin $kind $edge [tcl::mathfunc::min {*}$slacks] }
+        }
+      } elseif {$kind eq "output"} {
+        foreach side {max min} {
+          foreach edge {rise fall} {
+            set arrivals {}
+            foreach path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side -unconstrained \
+                -group_path_count 1 -endpoint_path_count 1] {
+              lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+            }
+            if {[llength $arrivals]} { dict set timing $pin $side $edge [tcl::mathfunc::$side {*}$arrivals] }
+          }
+        }
+      } elseif {$kind eq "max_clock_tree_path"} {
+        sta::redirect_string_begin
+        report_clock_latency -clock [get_clocks $clock] -digits 5
+        set report [sta::redirect_string_end]
+        foreach edge {rise fall} {
+          set start [string first "$edge -> $edge\n" $report]
+          if {$start < 0 || ![regexp -line {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} [string range $report $start end] -> early late]} {
+            error "report_clock_latency gives no $edge latency of $clock"
+          }
+          dict set timing $pin min_clock_tree_path $edge $early
+          dict set timing $pin max_clock_tree_path $edge $late
+        }
       }
     }
-    if {[llength $arrivals] == 2} { dict set gaps $name $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}] }
   }
+  return $timing
 }
 
-set channel [open $views/${design_top}_$corner.lib]
-set early {}
-set type ""
-set table ""
-set arcs 0
-set lowered 0
-foreach line [split [string trimright [read $channel]] \n] {
-  if {[regexp {^library \((\S+)\) \{$} $line -> name]} { set line "library (${name}_early) \{" }
-  if {[regexp {^\s+pin\("(.+)"\) \{$} $line -> pin]} { set type "" }
-  if {[regexp {^\s+timing_type : (\w+);$} $line -> type] && $type in {rising_edge falling_edge}} { incr arcs }
-  regexp {^\s+(\w+)\((template_\d+|scalar)\) \{$} $line -> table
-  if {$type in {rising_edge falling_edge} && $table in {cell_rise cell_fall} && [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} {
-    set edge [string range $table 5 end]
-    if {![dict exists $gaps $pin $edge]} { error "early view: no early and late arrival at $pin ($edge)" }
-    set gap [dict get $gaps $pin $edge]
-    set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value - $gap}] }] ,]$tail
-    incr lowered
+set derated [port_timing]
+unset_timing_derate
+set plain [port_timing]
+
+# The late and the early view carry the block's variation. Each input's
+# setup and hold arcs grow by the slack that the derates take from its
+# paths, and each clock's tree paths take the derated latencies.
+# write_timing_model gives an output its late clock-to-output only, which
+# would hide hold misses at the chip's registers behind it, so the late view
+# takes the derated late arrival and the early view, for read_liberty -min,
+# the derated early one. A shift is constant over a table, so at a load far
+# from the block's 4 fF the last stage's share of the delay change is not
+# derated.
+proc variation {pin kind edge side} {
+  global derated plain
+  set keys [list [expr {$kind eq "output" ? $side : $kind}] $edge]
+  if {![dict exists $derated $pin {*}$keys] || ![dict exists $plain $pin {*}$keys]} {
+    error "no derated and nominal timing for the $kind arc of $pin ($edge)"
   }
-  lappend early $line
+  set derated_value [dict get $derated $pin {*}$keys]
+  if {$kind in {setup hold}} { return [expr {[dict get $plain $pin {*}$keys] - $derated_value}] }
+  if {$kind eq "output"} { return [expr {$derated_value - [dict get $plain $pin max $edge]}] }
+  return [expr {$derated_value - [dict get $plain $pin {*}$keys]}]
 }
-close $channel
-if {!$arcs || $lowered != 2 * $arcs} { error "early view: $lowered delay tables lowered for $arcs clock-to-output arcs" }
-write_report $views/${design_top}_${corner}_early.lib [join $early \n]
-puts "wrote $views/${design_top}_${corner}_early.lib, $arcs clock-to-output arcs lowered"
+
+# one view from the nominal model, with the clock-to-output of one side
+proc write_view {path library side} {
+  global model nominal plain
+  set lines {}
+  set tables 0
+  set shifted 0
+  set kind ""
+  set table ""
+  foreach line $model {
+    if {[regexp {^library \((\S+)\) \{$} $line]} { set line "library ($library) \{" }
+    if {[regexp {^\s+pin\("(.+)"\) \{$} $line -> pin]} { set kind "" }
+    if {[regexp {^\s+timing_type : (\w+);$} $line -> type]} { set kind [arc_kind $type] }
+    if {$kind ne "" && [regexp {^\s+(\w+)\((template_\d+|scalar)\) \{$} $line -> table]} {
+      if {[regexp {^(cell_(rise|fall)|(rise|fall)_constraint)$} $table]} {
+        incr tables
+      } elseif {$table ni {rise_transition fall_transition}} {
+        error "$nominal: $pin has a $table table, which the views cannot carry variation on"
+      }
+    }
+    if {[regexp {^cell_(rise|fall)$|^(rise|fall)_constraint$} $table -> cell_edge check_edge]
+        && [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} {
+      set edge $cell_edge$check_edge
+      set shift [variation $pin $kind $edge $side]
+      if {[string match *_clock_tree_path $kind] && abs($values - [dict get $plain $pin $kind $edge]) > 0.01} {
+        error "$nominal: $kind $edge of $pin is $values ps, report_clock_latency gives [dict get $plain $pin $kind $edge] ps"
+      }
+      set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+      set table ""
+      incr shifted
+    }
+    lappend lines $line
+  }
+  if {!$tables || $shifted != $tables} { error "$path: $shifted of $tables delay and constraint tables shifted" }
+  write_report $path [join $lines \n]
+  puts "wrote $path, $shifted tables shifted"
+}
+
+write_view $views/${design_top}_$corner.lib ${design_top}_$corner max
+write_view $views/${design_top}_${corner}_early.lib ${design_top}_${corner}_early min
+
+# derated against nominal timing by port
+set rows [list "# Written by flow/views.tcl: what the derates add to each arc of $design_top at $corner, ps" \
+  "# port            arc                      rise     fall"]
+dict for {pin kinds} $arcs {
+  foreach kind [dict keys $kinds] {
+    if {$kind eq "output"} {
+      foreach {label side} {late max early min} {
+        lappend rows [format "%-16s %-20s %8.2f %8.2f" $pin $label {*}[lmap edge {rise fall} {
+          expr {[dict get $derated $pin $side $edge] - [dict get $plain $pin $side $edge]}
+        }]]
+      }
+    } else {
+      lappend rows [format "%-16s %-20s %8.2f %8.2f" $pin $kind [variation $pin $kind rise ""] [variation $pin $kind fall ""]]
+    }
+  }
+}
+write_report $build_dir/reports/views/variation_$corner.txt [join $rows \n]
 
 # abstract LEF, written once
 # The supply pins keep only their straps on the top layer, where the chip's

@@ -77,6 +77,11 @@ eco-2      (none)   ECO with a 7 ps      +30.1     0.0        +7.0      n/a     
                     hold margin on
                     record-10's routed
                     database
+eco-3      (none)   ECO one corner a     +30.0     0.0        +7.0      n/a       0      41,263      n/a        n/a
+                    session, 7 ps hold
+                    margin, on
+                    record-11's routed
+                    database
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register
@@ -96,6 +101,9 @@ For eco-1 and record-7 to record-11, WNS and hold are the sign-off command's
 corners), DRC is the deck's count and skew is read on the extracted final
 database. record-5's DRC is the router's count of markers left in the ECO,
 and so is eco-2's, whose figures are the ECO's own after its last routing.
+eco-3's figures come from its final summary, timed one corner a session as
+sign-off times them. Its ECO added 604 cells to record-11's routed design,
+against 280 in record-11.
 record-6, a clean checkout of 316a46e, was stopped in detailed routing once
 record-5's database had shown that its ECO would stop on DRT-1231 too.
 route-2 ran the detailed route on cts-4's global route and stopped on pins

@@ -161,6 +161,13 @@ if env $liberty_env ROLE=flat $openroad checks/view_liberty.tcl > $work/view_lib
   sed 's/^library (binner_SS) {/library (binner_SS_early) {/' $views/binner_SS.lib > $work/views/binner_SS_early.lib
   expect_failure "view-liberty, the late view as the early one" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty_early.log \
     env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
+  # the nominal model from write_timing_model as the late view, without the
+  # block's variation
+  rm -f $work/views/binner_SS.lib $work/views/binner_SS_early.lib
+  ln -s $(realpath $flow/reports/views/binner_SS_nominal.lib) $work/views/binner_SS.lib
+  ln -s $(realpath $views/binner_SS_early.lib) $work/views/binner_SS_early.lib
+  expect_failure "view-liberty, the nominal model as the late view" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty_nominal.log \
+    env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
 else
   echo "FAIL view-liberty: the flat session did not run, see $work/view_liberty_flat.log"
   failures=$((failures + 1))
