@@ -10,34 +10,32 @@ scan shift mode at 100 MHz. What is seen at the ports and registers is
 specified in the Binner interface document, and the reasons behind the sizes
 and margins quoted here are in the Binner specification.
 
-The figures below come from run record-11, ``make signoff`` in a fresh
-clone of commit 6a30dda (release 1.0.3) with an empty build folder on eight
+The figures below come from run record-13, ``make signoff`` in a fresh
+clone of commit 9a01f81 (release 1.0.4) with an empty build folder on eight
 threads. It gave SIGNOFF PASS with 29 checks passing and every own check
 passing, ``make views`` built the views, and the release run of the
 sign-off command (``signoff run signoff/binner.toml --release``) passed.
-That commit's flow reorders the scan chains by clock leaf after the clock
-tree (see Scan).
+Against release 1.0.3 only the flow from the timing ECO on has changed. The
+ECO times one corner a session and repairs hold to a 7 ps margin, a final
+timing summary times both modes at SS, TT and FF, the Liberty views carry
+the block's on-chip variation, and the hand-off SDC finds its reference
+registers by its own query.
 
-Record-11, a fresh clone of commit 63ebea6 with the same flow, built the
-same databases, views and GDS, byte for byte (the SPEF and GDS apart from
-their dates, runs/record-11/repeat.txt). Its sign-off run failed only the
-record check, which holds the main figures within 2% of those recorded
-from record-9: the reordering took 3,096 hold buffers out and added about
-20 mm of scan wire, so the cell area came out 3.2% lower and the wire
-length 4.3% higher. ``signoff run --record`` on record-11's build wrote
-the figures anew, and commit 6a30dda holds them.
+Record-12, a fresh clone of commit 32aeea0, ran the same flow except for
+the Liberty views, which it wrote with nominal arcs, and their check. Both
+runs built the databases up to detailed routing byte for byte as record-11
+did, so the RTL, the placement, the clock tree and the routing are those of
+release 1.0.3. The final layout differs from 1.0.3's only in the cells that
+the ECO adds and their wires.
 
 Record-7 (commit 40cc20f) was the first sign-off from a clean checkout and
-release 1.0, record-8 (commit 90d42d5) was release 1.0.1, and record-9
-(commit 31ba1a0) is release 1.0.2. Record-11's placed database is
-byte-equal to record-9's, and the reordering leaves the clock tree itself
-as it is. From the tree on, the scan order, the hold buffers and the
-routing differ. Each table names its run and database. The figures that
-record-11's run did not produce are the flow's drop estimates, which
-``flow/drop.tcl`` gave separately on record-10's databases (see IR drop
-budget), the build times, which are record-11's, one figure of record-8's
-late Liberty views, and the figures of run views-3, which wrote the Liberty
-views anew from record-11's final database (see Using the Liberty views).
+release 1.0. Records 8, 9 and 11 (commits 90d42d5, 31ba1a0 and 6a30dda)
+gave releases 1.0.1 to 1.0.3. Each table names its run and database. The
+figures that record-13's run did not produce are the flow's drop estimates,
+which ``flow/drop.tcl`` gave separately on record-10's databases (see IR
+drop budget), one figure of record-8's late Liberty views, and one of run
+views-3, which first wrote the views with the block's variation, from
+record-11's final database (see Using the Liberty views).
 
 Outline
 -------
@@ -45,13 +43,13 @@ Outline
 Coordinates are in um from the die's lower-left corner.
 
 =====================  ======================================================
-Item                   Record-11, final database
+Item                   Record-13, final database
 =====================  ======================================================
 die                    293.76 x 146.88 um (43,147 um2), long side west to east
 core                   289.44 x 142.56 um, 2.16 um inside the die on every side
 utilization            52% after the floorplan (21,310 um2 of instances,
                        macros and tap cells included), 55% in the final
-                       database (22,562 um2, decap and filler cells aside)
+                       database (22,585 um2, decap and filler cells aside)
 macros                 16 fakeram_256x64 (16.72 x 42 um) and 3 fakeram_256x128
                        (16.72 x 84 um)
 layers                 M1 to M7, signal pins on M4 and M5
@@ -71,7 +69,7 @@ and spreads it evenly over its span on the layer's track grid. Bits go in
 ascending order, so bit 0 of a bus is its southmost or westmost pin. Every
 pin is a 0.024 um wide rectangle reaching 0.2 um in from the die edge. West
 and east pins are on M4, north and south pins on M5. The tables give each
-pin's centre along its edge in record-11's final DEF, and record-11's LEF
+pin's centre along its edge in record-13's final DEF, and record-13's LEF
 check found the abstract LEF's 537 signal pins at the same places.
 
 The vertex stream is on the west edge, M4, from y 8.364 to 57.948, 131 pins
@@ -143,7 +141,7 @@ Power
 The block has one supply pair, VDD and VSS, at 0.7 V nominal. M1 and M2
 carry the cell rails, M5 straps run north to south over the whole core and
 join the macros' M4 supply bars, and M6 (east to west) and M7 (north to
-south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-11's final
+south) form the top mesh. ``flow/pdn.tcl`` draws it, and record-13's final
 DEF holds these widths and pitches:
 
 ======  ==========  ==========  ==========================================
@@ -160,11 +158,11 @@ M7      vertical    0.544       7.2, halved to 3.6 west of the bank rows
 
 The chip's supply lands on the M7 straps, which the abstract LEF gives as
 the VDD and VSS pins. Each VSS strap runs 0.64 um west of its VDD strap,
-with 0.096 um between them. In record-11 the 47 VDD straps are centred at
+with 0.096 um between them. In record-13 the 47 VDD straps are centred at
 x = 4.8 + 3.6 k up to 48.0, then at x = 48.0 + 7.2 k up to 285.6, and the
 last one at 289.2. The VDD straps run from y 4.528 to 141.872 and the VSS
 straps from y 3.888 to 141.232. Over the middle band the M6 and M7 straps
-of record-11 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
+of record-13 take 18.4% and 18.3% of those layers' tracks (168 of 914 and
 525 of 2,871), against the specification's 20%, which leaves room for the
 wide buses to cross.
 
@@ -177,7 +175,7 @@ VSS bumps (i from 0 to 5, j from 0 to 2). Each bump lands on a 16 x 16 um
 footprint centred on its point, and every M7 strap of its net that crosses
 the footprint is fed there, on the footprint's centre line. These points are
 the sources of the sign-off drop analysis. ``flow/bump_sources.tcl`` finds
-them on the grid and ``signoff/bump_sources.toml`` holds them. Record-11's
+them on the grid and ``signoff/bump_sources.toml`` holds them. Record-13's
 run did not include the script, but the M7 straps under each footprint in
 its final DEF are the ones that the committed file lists, and its sign-off
 fed the grid at the file's 54 VDD and 45 VSS points. The script, run on
@@ -185,7 +183,7 @@ record-10's power grid for the flow's drop estimates, wrote the same points.
 
 =====  ==============================  ===================  ===========
 Net    Bump columns (x, um)            Straps under a bump  Feed points
-                                       (record-11)          (record-11)
+                                       (record-13)          (record-13)
 =====  ==============================  ===================  ===========
 VDD    12.5                            5                    15
 VDD    62.5, 112.5, 162.5              3                    27
@@ -214,8 +212,8 @@ and the bump landings.
 =========================================  ====  ================  =================
 Analysis                                   Rail  Block             Left for the chip
 =========================================  ====  ================  =================
-sign-off, record-11 final database         VDD   13.26 mV (1.89%)  7.74 mV
-sign-off, record-11 final database         VSS   15.29 mV (2.18%)  5.71 mV
+sign-off, record-13 final database         VDD   13.26 mV (1.89%)  7.74 mV
+sign-off, record-13 final database         VSS   15.29 mV (2.18%)  5.71 mV
 flow estimate, record-10 placement         VDD   12.17 mV (1.74%)  8.83 mV
 flow estimate, record-10 placement         VSS   13.84 mV (1.98%)  7.16 mV
 flow estimate, record-10 global route      VDD   12.84 mV (1.83%)  8.16 mV
@@ -225,26 +223,26 @@ flow estimate, record-10 detailed route    VSS   15.34 mV (2.19%)  5.66 mV
 =========================================  ====  ================  =================
 
 The sign-off rows are the sign-off command's static drop at TT on
-record-11's final database, with the block's power from the sustained
+record-13's final database, with the block's power from the sustained
 workload on the final netlist. The worst VDD point is at a clock buffer near
 the east end of the middle band (x 285.2, y 67.2), and the worst VSS point
 at the clock buffer of bank 4's macro near the north edge (x 165.6, y
 144.7). The estimate rows are the flow's own analysis, ``flow/drop.tcl``, on
-record-10's databases, which are byte-equal to record-11's. ``make drop``
-runs it on the placed database, and ``make drop-decap`` on the global route
-database and on the detailed route database, which holds the 58,879 decap
-cells placed before routing. It works at TT with placement parasitics
-estimated on each database, holds ``scan_en`` low and sets every register
-output to a 10% toggle rate. The decaps draw no current in a static
+record-10's databases, which up to detailed routing are byte-equal to
+record-13's. ``make drop`` runs it on the placed database, and ``make
+drop-decap`` on the global route database and on the detailed route
+database, which holds the 58,879 decap cells placed before routing. It
+works at TT with placement parasitics estimated on each database, holds
+``scan_en`` low and sets every register output to a 10% toggle rate. The decaps draw no current in a static
 analysis, since the kit's Liberty files hold no decap cell, so the drop is
 the same before and after them. Both analyses count the specification's 3
 and 5 mW for each macro (63 mW in all). Sign-off adds it to the macros' own
-Liberty power (54.6 mW in record-11), while the estimate counts it in place
+Liberty power (54.6 mW in record-13), while the estimate counts it in place
 of that power. Both feed the grid at the points above, 54 for VDD and 45 for
 VSS.
 
 =========================================  ==========
-Power at TT, sign-off, final database      record-11
+Power at TT, sign-off, final database      record-13
 =========================================  ==========
 block, sustained workload                  130.0 mW
 macros, Liberty power and the 63 mW        117.6 mW
@@ -252,10 +250,10 @@ clock network                              4.3 mW
 registers and other logic                  8.1 mW
 =========================================  ==========
 
-The final database of record-11 holds 58,588 decap cells (13,537.2 um2),
-which add 219.1 pF between VDD and VSS. That figure takes the kit's
+The final database of record-13 holds 58,269 decap cells (13,476.0 um2),
+which add 218.2 pF between VDD and VSS. That figure takes the kit's
 layout-extracted cell netlists, simulated at TT (0.7 V, AC at 1 MHz), and
-the schematic netlists give 161.1 pF (``make decap-report``).
+the schematic netlists give 160.4 pF (``make decap-report``).
 
 Clocks and resets
 -----------------
@@ -275,38 +273,38 @@ the register tree, aimed 20 ps ahead of their registers.
 
 The chip's tree balances the block's clock pins against the insertion delays
 below. They come from the project's clock report (``flow/clock_report.tcl``)
-on record-11's final database with its SPEF, over every register and macro
+on record-13's final database with its SPEF, over every register and macro
 clock pin, clock gates aside. The report gives late arrivals, with the
 constraints' 5% late derate.
 
 =============  ======  ======  ==========  ==========  ==========  ==========
 Clock          Corner  Pins    Min (ps)    Mean (ps)   Max (ps)    Skew (ps)
 =============  ======  ======  ==========  ==========  ==========  ==========
-``clk``        SS      7,185   363.6       398.4       422.1       58.5
-``clk``        TT      7,185   269.4       295.1       315.5       46.0
-``cfg_clk``    SS      80      161.5       163.2       164.9       3.4
+``clk``        SS      7,185   363.3       398.4       422.1       58.8
+``clk``        TT      7,185   269.2       295.1       315.4       46.2
+``cfg_clk``    SS      80      161.5       163.2       165.0       3.5
 ``cfg_clk``    TT      80      116.5       117.5       118.6       2.2
 =============  ======  ======  ==========  ==========  ==========  ==========
 
-The skew of ``clk`` at SS is 1.5 ps under the specification's goal of 60 ps
+The skew of ``clk`` at SS is 1.2 ps under the specification's goal of 60 ps
 (see Open items). The same report places the 572 registers on ``clk`` port
-paths from 20.9 ps before to 0.2 ps after that mean at SS (14.0 ps before to
-1.0 ps after at TT), and the 77 on ``cfg_clk`` port paths within 1.8 ps of
-theirs. The largest clock pin slew at TT is 45.7 ps on ``clk`` and 10.5 ps
+paths from 20.8 ps before to 0.5 ps after that mean at SS (13.9 ps before to
+1.2 ps after at TT), and the 77 on ``cfg_clk`` port paths within 1.8 ps of
+theirs. The largest clock pin slew at TT is 45.8 ps on ``clk`` and 10.5 ps
 on ``cfg_clk``, against the specification's 60 ps. The sign-off
 figures of the same database are:
 
 ==============================================  ==================  ==========
-Figure (sign-off, final database)               record-11           Limit
+Figure (sign-off, final database)               record-13           Limit
 ==============================================  ==================  ==========
-largest clock pin slew at TT                    45.75 ps            60 ps
-port register farthest from the mean arrival    19.7 ps early, SS   50 ps
+largest clock pin slew at TT                    45.77 ps            60 ps
+port register farthest from the mean arrival    19.6 ps early, SS   50 ps
 ==============================================  ==================  ==========
 
 The largest slew is at ``u_output_packer.g_pending[1].held_slot[44]_reg``.
 The farthest of the 571 port registers that sign-off counts on ``clk`` is
 ``u_input_stage.vertex[40]_reg``, clocked at 348.8 ps against a mean of
-368.4 ps at SS. At TT and FF the farthest is 12.8 and 12.4 ps from the mean.
+368.4 ps at SS. At TT and FF the farthest is 12.7 and 12.4 ps from the mean.
 The 76 on ``cfg_clk`` are within 2.4 ps of their mean at every corner.
 The project's report counts one register more on each clock, the first
 flop of each reset synchronizer (``u_core_reset_sync.stage1_reg`` and
@@ -393,15 +391,18 @@ aside, each pin's arrival counted midway between its early and late
 arrival. The constraints take the register clock pin nearest that mean as
 their reference, with its late arrival for maximum delays and its early
 arrival for minimum delays. The hand-off SDC generator
-(``flow/handoff_sdc.tcl``) measures these on the routed database and writes
-them to ``clock_arrival.txt`` in the views folder. In the views of record-11,
-in ps from the clock pin:
+(``flow/handoff_sdc.tcl``) finds that register on the routed database by its
+own query. It takes the mean from ``mean_clock_arrival`` and picks, among
+the rising-edge registers of each clock, the one whose midway arrival is
+nearest it. It writes the mean and the reference arrivals to
+``clock_arrival.txt`` in the views folder. In the views of record-13, in ps
+from the clock pin:
 
 =============  ======  ==========  ================  ================
 Clock          Corner  Mean        Reference, early  Reference, late
 =============  ======  ==========  ================  ================
-``clk``        SS      368.4       342.4             394.4
-``clk``        TT      273.7       252.7             294.7
+``clk``        SS      368.4       338.1             398.8
+``clk``        TT      273.7       251.8             295.6
 ``clk``        FF      222.1       205.1             239.0
 ``cfg_clk``    SS      149.4       135.5             163.4
 ``cfg_clk``    TT      108.2       98.7              117.6
@@ -409,25 +410,26 @@ Clock          Corner  Mean        Reference, early  Reference, late
 =============  ======  ==========  ================  ================
 
 At SS, for example, the reference of ``clk`` is
-``u_output_packer.keep_second[1]_reg``, and the vertex inputs' ``-max``
-in the hand-off SDC is 450 + 394.4 = 844.4 ps from the ``clk`` pin. The
+``g_bank[12].u_bank.request_prim[7]_reg``, and the vertex inputs' ``-max``
+in the hand-off SDC is 450 + 398.8 = 848.8 ps from the ``clk`` pin. The
 mean of the clock report above is higher, since it counts late arrivals
 only.
 
 The flow chooses the shift-mode reference as in the functional mode, from
-all registers, as sign-off does. In record-11's ``clock_arrival.txt`` the
+all registers, as sign-off does. In record-13's ``clock_arrival.txt`` the
 shift rows are the same as the functional rows above, with the same
 reference pin for each clock and corner, so the table serves both modes.
-Record-11's check of the hand-off SDC (``make view-sdc``) found its worst
-setup and hold slacks, over the whole block and on the input and output
-paths, within 0.04 ps of the project's constraints in both modes at every
-corner.
+Each of these pins is the one that sign-off's timing took as its reference
+for that mode and corner. Record-13's check of the hand-off SDC (``make
+view-sdc``) found its worst setup and hold slacks, over the whole block and
+on the input and output paths, within 0.05 ps of the project's constraints
+in both modes at every corner.
 
 The sign-off command holds every register on a port path within 5% of its
 clock's period of the mean at every corner. That is 50 ps for ``clk`` in the
 functional mode, and 500 ps for ``cfg_clk`` and for both clocks in the shift
 mode, where they run at 10 ns. The register farthest from the mean in
-record-11 is given with the clock figures above.
+record-13 is given with the clock figures above.
 
 Modes and constraints
 ---------------------
@@ -467,7 +469,7 @@ chain holds the flops of one clock. Within each chain the flops follow the
 clock tree's leaves, since the flow reorders the chains after the tree, and
 a chip-level ATPG flow reads that order from the block's netlist. The order
 belongs to this layout and changes with any new placement or tree.
-Record-11's final database has 32 chains of 80 to 232 flops, as ``make
+Record-13's final database has 32 chains of 80 to 232 flops, as ``make
 scan-sim`` traced them:
 
 ========================  ===========  ======  =============  ===============
@@ -491,12 +493,12 @@ for each flop and each inverter on its path. ``make scan-sim``
 (``checks/scan_netlist.tcl`` and ``checks/scan_sim.tcl``) traces every
 chain in a database, writes each chain's clock, length and inversion to
 ``build/checks/scan/chains.txt``, and shifts every chain in simulation.
-The last column of the chain table above is that inversion. In record-11
+The last column of the chain table above is that inversion. In record-13
 the checks ran on the final database, with the ECO's hold buffers on the
 scan inputs in place.
 
 ======================================  =============================================
-Check                                   Record-11, final database
+Check                                   Record-13, final database
 ======================================  =============================================
 chain structure                         PASS, 32 chains, 7,246 flops, longest 232
 shift simulation of every chain         PASS, 32 chains without a mismatch
@@ -526,8 +528,8 @@ every path into or out of a macro, such as the bank's read, forward and
 increment into the pending-write register, which the specification takes as
 the tightest path. It also covers the clock skew, which counts the macros'
 clock pins, and the power and IR drop, whose macro power is the
-specification's and not the model's. The worst setup path of record-11 at
-SS (+30.1 ps, from the coverage walker's ``credit_count[7]_reg`` to the
+specification's and not the model's. The worst setup path of record-13 at
+SS (+30.0 ps, from the coverage walker's ``credit_count[7]_reg`` to the
 enable of the bank crossbar's broadcast clock gate) touches no macro.
 
 Production memories replace the fakeram macros inside the wrappers
@@ -595,7 +597,7 @@ OpenSTA takes an instance's derate ahead of the global one, as the view
 check below shows at every corner. A chip that
 also derates timing checks (``-cell_check``) sets that to 1 on the instance
 as well. Left with the chip's derates, the clock-to-output arcs would carry
-the variation twice. In run views-3 that took up to 38.3 ps of slack at SS
+the variation twice. In record-13 that took up to 38.4 ps of slack at SS
 from the output paths (28.4 ps at TT, 22.6 ps at FF). The setup and hold
 arcs at the inputs are timing checks and take no cell derate.
 
@@ -623,9 +625,9 @@ clock tree paths            derated early and late latency of the clock over
 Every arc of the model is shifted, and ``flow/views.tcl`` stops with an
 error on an arc that it cannot measure or place. The figures for each port
 are written to ``build/flow/reports/views/variation_CORNER.txt``. The
-largest in run views-3, which wrote the views from record-11's final
-database, are below (ps). The clock tree paths are those of ``clk``, whose
-maximum, for example, grew from 383.4 to 402.6 ps at SS for a rising edge.
+largest in record-13 are below (ps). The clock tree paths are those of
+``clk``, whose maximum, for example, grew by 19.2 ps at SS for a rising
+edge.
 
 ======  ===========  ==========  ===============  ===============  ==================
 Corner  Input setup  Input hold  Clock-to-output  Clock-to-output  ``clk`` tree path
@@ -639,31 +641,31 @@ FF      +14.2        +14.5       +22.2            -19.9            -9.9, +12.5
 A shift is constant over a table. The clock-to-output tables run over the
 load at the output, and their shift is exact at the block's own 4 fF. At a
 larger load the extra delay of the output's last stage is carried without
-its derate, about 11 ps at 92 fF on ``lw_valid`` at SS, so a chip load well
+its derate, about 11 ps at 92 fF on ``lw_valid`` at SS (run views-3), so a chip load well
 above 4 fF needs a buffer of the chip's or margin for that part.
 
 The view check (``make view-liberty``) reads the views in this way and
 compares them with the flat routed block under the hand-off SDC with its
-derates, on sampled ports of every interface. In run views-3, setup and
+derates, on sampled ports of every interface. In record-13, setup and
 hold at the inputs and at the outputs agreed within 0.34 ps at every
 corner. Record-11's views were written before the views carried the
 variation, and against the derated block they read up to 24.1 ps too much
 slack at SS (``vtx_tlast`` setup), 18.1 ps at TT and 14.3 ps at FF, and up
 to 12.3 ps on the register port.
 
-======  ======================================  ===============================
-Corner  Record-11 views, worst difference (ps)  Views-3, worst difference (ps)
-======  ======================================  ===============================
+======  ======================================  ================================
+Corner  Record-11 views, worst difference (ps)  Record-13, worst difference (ps)
+======  ======================================  ================================
 SS      +24.1 (``vtx_tlast`` setup)             +0.34 (``cfg_rdata[0]`` setup)
-TT      +18.1 (``vtx_tlast`` hold)              +0.33 (``lw_valid`` setup)
+TT      +18.1 (``vtx_tlast`` hold)              +0.34 (``lw_valid`` setup)
 FF      +14.3 (``vtx_tlast`` hold)              +0.34 (``lw_valid`` setup)
-======  ======================================  ===============================
+======  ======================================  ================================
 
 Views
 -----
 
 ``make views`` runs the flow from the technology set-up to the GDS and
-writes the hand-off views into ``build/flow/views``. Record-11's views folder
+writes the hand-off views into ``build/flow/views``. Record-13's views folder
 holds these files:
 
 ==============================  ===============================================
@@ -690,8 +692,8 @@ File                            Contents
                                 tracks, of M1 to M7
 ==============================  ===============================================
 
-Record-11's Liberty views hold nominal arcs. The views that the flow writes
-now carry the block's variation (see On-chip variation).
+Record-13's Liberty views carry the block's variation (see On-chip
+variation). Those of release 1.0.3 and earlier hold nominal arcs.
 
 The seven-metal set-up is built from the installed kit by
 ``flow/tech.tcl``, which the views' ``tech.lef``, ``rc.tcl`` and
@@ -701,40 +703,50 @@ OpenROAD-flow-scripts (its asap7 platform is read at build time and nothing
 of it is copied into the repository), and run ``make views``. ``make
 signoff`` builds the same views and then runs the sign-off.
 
-The times of record-10's steps, on eight threads, are below. The flow's
-stages are timed in ``build/flow/logs/runtimes.txt``. That file does not
-time the GDS and the views, so their time is read from the times at which
-their log files were written, and the whole run from the dates in the run
-log.
+The times of record-13's steps, on eight threads, are below. Record-13 and
+record-12 ran side by side, with CI for part of the time, on a machine of
+15 cores, so each step took longer than in a run alone. The ECO stage of
+run eco-3, on the same routed database at eight threads alone, took
+2,844 s. The flow's stages are timed in ``build/flow/logs/runtimes.txt``.
+That file does not time the GDS and the views, so their time is read from
+the times at which their log files were written, and the whole run from
+the dates in the run log.
 
 =====================================================  =========  ==========
 Build step                                             Run        Time
 =====================================================  =========  ==========
-synthesis to detailed route                            record-10  2,620 s
-timing ECO, four passes                                record-10  1,386 s
-final database (fillers and extraction)                record-10  74 s
-GDS and views                                          record-10  about 370 s
-whole ``make signoff`` (flow, views, testbench, clock  record-10  5,657 s
+synthesis to detailed route                            record-13  2,812 s
+timing ECO, two passes at SS and FF                    record-13  3,042 s
+final database and final timing summary                record-13  189 s
+GDS and views                                          record-13  about 400 s
+whole ``make signoff`` (flow, views, testbench, clock  record-13  7,539 s
 and decap reports, ``signoff run``, ``make checks``)
 =====================================================  =========  ==========
 
-Detailed routing (1,763 s) and the ECO take most of the flow's time. In
-record-10 the router stopped once on DRT-1231 in the first functional pass
-of the ECO, after about 250 s, at the scan enable pin of
-``g_bank[7].u_bank.header_field[8]_reg``. As in record-8, the flow's retry
-from the saved ECO database routed it clean, here in about 420 s. The first
-shift pass was routed in about 485 s. The second functional and shift
-passes found a worst hold slack at FF of +5.0 ps, had nothing to fix and
-routed nothing.
+Detailed routing (1,958 s in record-13) and the ECO take most of the flow's
+time. The ECO runs one session for each mode and corner, SS ahead of FF,
+in two passes, and routes each edit in a session of its own. In record-13
+the functional session at FF started from -7.8 ps of hold and added 565 of
+the ECO's 604 cells. The router stopped once on DRT-1231, in the first
+functional session at SS, at the scan enable pin of
+``g_bank[7].u_bank.header_field[8]_reg``, and the flow's retry from the
+saved ECO database routed it clean. The second passes at FF added three
+buffers for pins that the first passes left at +6.8 ps, and those at SS
+had nothing to fix.
+
+The final timing summary (``flow/final_timing.tcl``) times both modes at
+SS, TT and FF, one corner a session, and writes the worst paths of each to
+``build/flow/reports/final/worst_MODE_CORNER.txt``. In record-13 its worst
+setup and hold slacks agree with sign-off's within 0.1 ps.
 
 Open items
 ----------
 
-Record-11 is signed off. The pending list, ``signoff/pending``, is empty,
+Record-13 is signed off. The pending list, ``signoff/pending``, is empty,
 so any miss fails a sign-off run.
 
 =================================================  ==========================
-Run record-11                                      Result
+Run record-13                                      Result
 =================================================  ==========================
 ``signoff run`` verdict                            SIGNOFF PASS, 29 checks
                                                    pass, 5 have nothing to
@@ -749,26 +761,22 @@ levels and faults. The own scripts are the scan structure and shift
 simulation, the four-state reset run, the targets, and the checks of the
 LEF, Liberty and SDC views.
 
-The following stay open or unmeasured in record-11:
+The following stay open or unmeasured in record-13:
 
-* The skew of ``clk`` at SS is 58.5 ps against the specification's goal
-  of 60 ps. The flow repeats exactly, as record-10 and record-11 showed,
-  but the 1.5 ps left can move with any change of the flow or the design.
-  The chain reordering moved it by 1.0 ps.
-* The smallest timing margins of the block are the hold at FF, +5.0 ps in
-  both modes, from ``u_record_queue.hold_data[81]_reg`` into
-  ``g_bank[15].u_bank.header_capture_reg/SI``, the hold at TT, +9.3 ps in
-  both modes, and the shift-mode hold at SS, +9.4 ps, from ``scan_in[5]``
-  into ``g_bank[13].u_bank.pending_data[12]_reg/SI``. At the pins the
-  smallest functional hold margin at FF is +6.37 ps on the inputs
-  (record-11's SDC check of the views). These come on top of the
-  specification's 10 ps of hold uncertainty. A chip-level flat timing run,
-  with other parasitics, drivers and clock slews at the boundary, can take a
-  few ps of them, so the chip's own run has to show that they hold there.
-  The ECO with a 7 ps hold margin, run on record-10's routed database,
-  reached +7.0 ps at FF in both modes with 328 more cells and the same
-  setup slack (run eco-2), but no clean-checkout run of it exists, so
-  release 1.0.3 keeps the 5 ps margin.
+* The skew of ``clk`` at SS is 58.8 ps against the specification's goal
+  of 60 ps. The flow repeats exactly from run to run, but the 1.2 ps left
+  can move with any change of the flow or the design.
+* The smallest timing margins of the block are the hold at FF, +7.0 ps in
+  both modes, from ``g_bank[3].u_bank.request_stipple[1]_reg`` into
+  ``g_bank[3].u_bank.pending_data[53]_reg/D``, and the shift-mode hold at
+  SS, +7.8 ps, from ``scan_in[9]`` into
+  ``g_bank[6].u_bank.request_word[1]_reg/SI``. At the pins the smallest
+  functional hold margin at FF is +10.2 ps on the inputs (record-13's SDC
+  check of the views). These come on top of the specification's 10 ps of
+  hold uncertainty. The ECO's 7 ps margin covers the 4 to 6 ps that a
+  chip-level flat timing run can take (see Timing margins in the Binner
+  specification), but the chip's own run has to show that they hold
+  there.
 * Dynamic drop was not measured. The leakage of the decap cells is not
   counted in the power, since the kit's Liberty files hold no decap cell.
   The sign-off power also leaves out glitch power, as its activity comes
@@ -777,17 +785,20 @@ The following stay open or unmeasured in record-11:
   their Liberty view is typical only (see SRAMs). None of the hold paths
   above touches a macro.
 * The Liberty views carry the block's variation as a constant shift over
-  each table, exact at the block's 4 fF output load (see On-chip
-  variation). Run views-3 wrote them from record-11's final database, and
-  no ``make views`` from a clean checkout has built them yet.
+  each table, exact at the block's 4 fF output load. At a much larger chip
+  load the output's last stage is carried without its derate (see
+  On-chip variation).
 * ``optimize_mirroring`` gave a different result from run to run at the
   end of the clock tree stage's session, and repeats on a database just
   read, where the flow now runs it. The cause inside the tool was not
   found.
-* The hand-off SDC generator, ``flow/handoff_sdc.tcl``, takes the
-  reference register from ``::clock_arrival::chosen``, an array inside the
-  sign-off command's ``/opt/signoff/sdc.tcl`` that the command's help does
-  not describe. A new version of the command can change it. The generator
-  stops with an error when the array names no reference pin, and the SDC
-  check of the views (``make view-sdc``, part of every ``make signoff``)
-  compares the written SDC with the project's constraints.
+* The bin word check of the testbench looks into the bank macro models and
+  runs in Verilator builds only. The own checks that run the models in
+  Icarus do not make it.
+* The flow's stages before the ECO (clock tree, shift hold, global route)
+  still time both corners in one session, so their figures can differ from
+  sign-off's by a few ps on the port paths. They are estimates that the
+  ECO corrects.
+* The ECO's routing sessions take about seven minutes each however small
+  the edit, and the stage took 2,844 s at eight threads in run eco-3,
+  against 1,573 s in record-11 with the 5 ps margin.

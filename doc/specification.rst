@@ -427,7 +427,7 @@ latest one costs more hold at FF than it saves (run cts-3).
 The target insertion delay follows from the tree's depth. From the pin to a
 gated register there are about four buffer levels of some 30 ps at SS to the
 gate, the gate (about 40 ps), two or three subtree levels, and the wire, so
-about 400 to 450 ps at SS. Run record-11 measured 398.4 ps mean on the
+about 400 to 450 ps at SS. Run record-13 measured 398.4 ps mean on the
 extracted final design, a little under this estimate. The goal for the skew
 over all register and macro clock pins is 60 ps at SS: 10 ps of balancing
 tolerance around the target, up to 25 ps of rounding to whole delay cells,

@@ -82,6 +82,20 @@ eco-3      (none)   ECO one corner a     +30.0     0.0        +7.0      n/a     
                     margin, on
                     record-11's routed
                     database
+views-3    9a01f81  Liberty views with   n/a       n/a        n/a       n/a       n/a    n/a         n/a        n/a
+                    the block's
+                    variation, from
+                    record-11's final
+                    database
+record-12  32aeea0  make signoff from    +30.0     0.0        +7.0      0         0      41,263      58.8       3,218
+                    a clean checkout
+                    (SIGNOFF PASS),
+                    nominal views
+record-13  9a01f81  make signoff from    +30.0     0.0        +7.0      0         0      41,263      58.8       3,218
+                    a clean checkout
+                    (SIGNOFF PASS),
+                    release 1.0.4,
+                    repeats record-12
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register
@@ -89,14 +103,14 @@ and macro clock pin of ``clk`` at SS, at global route where the run reached
 it. The figures marked (a) were read after the clock tree with the
 platform's clock wire estimate, which cts-6 found to read about 49 ps more
 than global route. Hold buffers count both modes' repairs before detailed
-routing (eco-1: record-4's count). For record-7 to record-11 they are
+routing (eco-1: record-4's count). For record-7 to record-13 they are
 counted after the ECO, on the extracted final database, by the project's
 clock report. For the cts runs, WNS and hold are after the clock tree's
 timing repair (cts-1 and cts-3: before it, since the repair stopped), and
 hold is the worst of SS and FF (cts-8: at global route). record-3 and
 record-4 give the figures after detailed routing, before the ECO; DRC there
 is the router's count. cts-6 read record-3's tree and has no row of its own.
-For eco-1 and record-7 to record-11, WNS and hold are the sign-off command's
+For eco-1 and record-7 to record-13, WNS and hold are the sign-off command's
 (hold: eco-1's shift mode at SS, the records' worst over both modes and all
 corners), DRC is the deck's count and skew is read on the extracted final
 database. record-5's DRC is the router's count of markers left in the ECO,

@@ -1,16 +1,16 @@
 name,figure,value
 binner,bench_groups_per_kcycle,969
 binner,bench_latency_cycles,19
-binner,cell_area_um2,6894.05
+binner,cell_area_um2,6917.67
 binner,core_area_um2,41262.6
 binner,die_area_um2,43147.5
 binner,excepted_endpoints,1236
 binner,exceptions,14
-binner,hold_slack_ns,0.005014
+binner,hold_slack_ns,0.00701
 binner,max_delays_ns,1
 binner,period_ns,1
-binner,power_mw,129.953
-binner,setup_slack_ns,0.030128
+binner,power_mw,129.957
+binner,setup_slack_ns,0.029996
 binner,synth_cells,42225
 binner,timed_endpoints,32716
-binner,wire_length_um,385186
+binner,wire_length_um,385394

@@ -8,82 +8,92 @@ covered 32x32 tile to that tile's bin list, writing the lists out on a
 ASAP7 stack (M1 to M7) at 1.0 GHz, with 19 SRAM macros, on a die of
 293.76 x 146.88 um.
 
-![routed layout](runs/record-11/route.png)
+![routed layout](runs/record-13/route.png)
 
-The routed block of run record-11 (signal layers M2 to M4): the 16 bank
+The routed block of run record-13 (signal layers M2 to M4): the 16 bank
 macros in two rows along the north and south edges, the input queue in the
 north-west corner, the output queue pair in the east, and the logic in the
 band between the rows.
 
 ## Targets
 
-Figures from run record-11: `make signoff` in a fresh clone of commit
-6a30dda with an empty build folder. It gave **SIGNOFF PASS** (29 checks
+Figures from run record-13: `make signoff` in a fresh clone of commit
+9a01f81 with an empty build folder. It gave **SIGNOFF PASS** (29 checks
 passed, 5 not applicable) and every own script passed.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +30.1 ps (func, SS), +369.9 ps (shift, SS) | record-11 |
-| Hold, functional | at SS and FF, 10 ps | +11.7 ps SS, +9.3 ps TT, +5.0 ps FF | record-11 |
-| Hold, scan shift | at SS and FF, 10 ps | +9.4 ps SS, +5.0 ps FF | record-11 |
-| Port registers | within 50 ps of the mean clock arrival | 19.7 ps at SS (571 registers) | record-11 |
-| Clock slew | at most 60 ps at TT | 45.7 ps | record-11 |
-| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 58.5 ps (extracted), insertion 398.4 ps mean | record-11 |
-| Throughput | at least 900 groups per kcycle | 969 | record-11 |
-| Latency | at most 20 cycles | 19 | record-11 |
-| Size | about 50,000 cells | 42,225 cells after synthesis, 48,013 placed | record-11 |
-| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-11 |
-| Static IR drop | at most 3% per rail | VDD 1.89%, VSS 2.18% from the bump feed points | record-11 |
-| Vt mix | SLVT at most 25% of cells | 0% | record-11 |
-| Layers | M1 to M7, nothing above | no net above M7 | record-11 |
-| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-11 |
-| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-11 |
-| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the LEF check on the final design (and by the floorplan check on the placed design in CI) | record-11 |
-| Testbench | mutants caught, coverage | 30 of 30 and 20 of 20 mutants, 99.78% of lines, 99.44% of branches | record-11 |
+| Core clock, setup | 1.0 GHz at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +30.0 ps (func, SS), +370.4 ps (shift, SS) | record-13 |
+| Hold, functional | at SS and FF, 10 ps; the ECO's own 7 ps margin at SS and FF | +20.0 ps SS, +11.9 ps TT, +7.0 ps FF | record-13 |
+| Hold, scan shift | at SS and FF, 10 ps; the ECO's own 7 ps margin at SS and FF | +7.8 ps SS, +11.4 ps TT, +7.0 ps FF | record-13 |
+| Port registers | within 50 ps of the mean clock arrival | 19.6 ps at SS (571 registers) | record-13 |
+| Clock slew | at most 60 ps at TT | 45.8 ps | record-13 |
+| Clock skew (own goal) | at most 60 ps at SS over all register and macro clock pins | 58.8 ps (extracted), insertion 398.4 ps mean | record-13 |
+| Throughput | at least 900 groups per kcycle | 969 | record-13 |
+| Latency | at most 20 cycles | 19 | record-13 |
+| Size | about 50,000 cells | 42,225 cells after synthesis, 48,337 placed | record-13 |
+| Modes | functional and scan shift, full scan, clock gating | both timed at SS, TT and FF; 32 chains of at most 232 flops, shifted through in simulation | record-13 |
+| Static IR drop | at most 3% per rail | VDD 1.89%, VSS 2.18% from the bump feed points | record-13 |
+| Vt mix | SLVT at most 25% of cells | 0% | record-13 |
+| Layers | M1 to M7, nothing above | no net above M7 | record-13 |
+| DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-13 |
+| Liberty views (own goal) | setup and hold at the pins within 5 ps of the flat block with its 5% derate | within 0.34 ps at SS, TT and FF | record-13 |
+| Flow timing (own goal) | final summary and ECO within 1 ps of sign-off, worst setup and hold of each mode and corner | within 0.1 ps | record-13 |
+| Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-13 |
+| Edges | vertex west, list writes east, register port and clocks north | placed so, held by the LEF check on the final design (and by the floorplan check on the placed design in CI) | record-13 |
+| Testbench | mutants caught, coverage | 30 of 30 and 20 of 20 mutants, 99.78% of lines, 99.44% of branches | record-13 |
 
 Runs and their figures are in [runs/](runs/runs.rst), which gives the commit
-of each run. The excerpt of record-11's log is runs/record-11/excerpt.txt.
+of each run. The excerpt of record-13's log is runs/record-13/excerpt.txt, and its
+record (runs/record-13/record-13.rst) names the worst path of each mode
+at each corner.
 
 ## Status
 
 RTL freeze: the RTL of commit b11b1f8 is frozen.
 
 Closed: the floorplan at the frozen outline, a clock tree of our own
-(flow/cts.tcl: skew 58.5 ps in record-11, against 172.9 ps in record-1),
+(flow/cts.tcl: skew 58.8 ps in record-13, against 172.9 ps in record-1),
 scan chains reordered along the tree's leaves after it is built, which cut
-the hold buffers to 2,897 (5,993 in record-9 and 8,341 in record-1),
-shift-mode hold, decap cells before detailed routing (58,879 cells,
-13,596 um2, and 219.1 pF in the 58,588 that the final design keeps, in
-record-11), the static drop before and after them, an ECO stage that routes
-each pass in a session of its own and retries a pass that the router stops
-on DRT-1231 (needed once in record-11), the hand-off views with their
-three checks, early Liberty views for hold at the block's outputs, the
-integration notes, and every mutant of the draw (the testbench's bin word
-check catches bank 7's `request_prim[13]` inverted, the last survivor).
-The layout repeats exactly: record-10 and record-11, two fresh clones of
-the same flow, gave the same databases, views and GDS
-(runs/record-11/repeat.txt). `signoff/pending` is empty. CI (`.ci/run`)
-on a fresh clone of commit e5dcce0 with an empty `HOME` passed its five
-steps in 496 s.
+the hold buffers to 3,218 with the 7 ps ECO margin (5,993 in record-9 and
+8,341 in record-1), shift-mode hold, decap cells before detailed routing
+(58,269 kept in the final design, 218.2 pF, in record-13), the static drop
+before and after them, an ECO stage that times one corner a session as
+sign-off does, repairs hold to a 7 ps margin that the specification
+derives from chip-level timing, routes each edit in a session of its own
+and retries one that the router stops on DRT-1231, a final timing summary
+at SS, TT and FF in both modes that names the worst paths, the hand-off
+views with their three checks, late and early Liberty views that carry the
+block's on-chip variation, the integration notes, and every mutant of the
+draw. The flow's final summary and the ECO agree with the sign-off command
+within 1 ps on the worst setup and hold of each mode at each corner
+(runs/record-13/agreement.txt). The hand-off SDC and the clock tree
+report use only the documented commands of the sign-off SDC helper
+(`at_mean_arrival`, `mean_clock_arrival`). The layout repeats exactly:
+record-12 and record-13, two fresh clones of the same flow up to the
+views, gave the same databases, SPEF, GDS and hand-off SDCs, and only the
+Liberty views differ, which record-12 still wrote nominal
+(runs/record-13/repeat.txt). `signoff/pending` is
+empty. CI (`.ci/run`) on a fresh clone of commit 9a01f81 with an empty
+`HOME` passed its five steps in 992 s, on a machine busy with two flow
+runs.
 
 Open:
 
-- The clock skew meets its 60 ps goal with 1.5 ps to spare (record-11).
+- The clock skew meets its 60 ps goal with 1.2 ps to spare (record-13).
   Every run of that commit gives the same figure, but a change of the flow
   can move it.
-- The smallest timing margins are a few ps (hold +5.0 ps at FF in both
-  modes, the ECO's margin), on top of the 10 ps hold uncertainty, where
-  flat chip-level timing can read hold inside a block 4 to 6 ps worse. The
-  ECO with a 7 ps margin on record-10's routed database reached +7.0 ps at
-  FF in both modes with 328 more cells and no loss of setup (run eco-2),
-  but it is not in this release, since no clean-checkout run of it has
-  been made.
+- The smallest hold margins are the ECO's 7 ps at FF in both modes and
+  +7.8 ps in shift mode at SS, on top of the 10 ps hold uncertainty. The
+  7 ps covers the 4 to 6 ps that flat chip-level timing can take; the
+  chip's own run still has to show it.
 - Not measured: dynamic drop, and the decap cells' leakage, which the
   kit's Liberty views do not hold. Every figure that rests on the fakeram
   macros is an estimate, since their timing view is typical only.
-- The Liberty views carry no on-chip variation. With the 5% derate on both
-  sides they read up to 24.1 ps more slack than the flat block (record-11,
-  SS).
+- The Liberty views carry the block's variation as a constant shift over
+  each table, exact at the block's 4 fF output load. At a much larger chip
+  load the output's last stage is carried without its derate (about 11 ps
+  at 92 fF on `lw_valid` at SS, run views-3).
 - `optimize_mirroring` gave different results from run to run when it ran
   at the end of the clock tree stage's session. It now runs on a freshly
   read database, where it repeats, but the cause inside the tool was not
@@ -91,13 +101,30 @@ Open:
 - The bin word check of the testbench looks into the bank macro models and
   runs in Verilator builds only. The own checks that use the models in
   Icarus do not make it.
-- The flow's own final timing summary (flow/finish.tcl, both corners in one
-  session) reads input hold at FF as +1.5 ps on `lw_ready`, where the
-  sign-off command reads +5.0 ps or more on every input. The two count the
-  port delays from different registers. The sign-off figure is the one
-  signed off. The difference was not traced further.
+- The flow's stages before the ECO (clock tree, shift hold, global route)
+  still time both corners in one session, so their figures can differ from
+  sign-off's by a few ps on the port paths. They are estimates that the
+  ECO corrects.
+- The ECO's routing sessions take about seven minutes each however small
+  the edit, and the stage took 2,844 s alone at eight threads (run eco-3),
+  against 1,573 s in record-11.
 
 ## Releases
+
+Release 1.0.4 is commit 9a01f81. From a fresh clone of it with an empty
+build folder (run record-13), `make signoff` gave SIGNOFF PASS with every
+own script passing, the view check judging the Liberty views with the
+block's variation, `make views` built the hand-off views, and
+`signoff run signoff/binner.toml --release` gave SIGNOFF PASS with the
+release bars (runs/record-13/release_excerpt.txt). runs/signoff.csv comes
+from `signoff run --record` on record-13's build and is committed after
+the release commit; it is not an input of the flow. Against 1.0.3 it changes
+the flow and the views only: the RTL and the layout up to detailed routing
+are 1.0.3's, the ECO repairs to a 7 ps hold margin one corner a session
+(604 cells added, against 280), the final timing summary and the ECO
+agree with sign-off, the Liberty views carry the block's on-chip
+variation, and the hand-off SDC finds its reference registers by the
+project's own query.
 
 Release 1.0.3 is commit 6a30dda. From a fresh clone of it with an empty
 build folder (run record-11), `make signoff` gave SIGNOFF PASS with every
