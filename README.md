@@ -74,9 +74,9 @@ record-12 and record-13, two fresh clones of the same flow up to the
 views, gave the same databases, SPEF, GDS and hand-off SDCs, and only the
 Liberty views differ, which record-12 still wrote nominal
 (runs/record-13/repeat.txt). `signoff/pending` is
-empty. CI (`.ci/run`) on a fresh clone of commit 9a01f81 with an empty
-`HOME` passed its five steps in 992 s, on a machine busy with two flow
-runs.
+empty. CI (`.ci/run`) on a fresh clone of commit d76dbaa with an empty
+`HOME` passed its five steps in 609 s (9a01f81: 992 s, on a machine busy
+with two flow runs).
 
 Open:
 
