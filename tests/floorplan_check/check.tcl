@@ -14,7 +14,6 @@ set core_width [microns [$core dx]]
 set core_height [microns [$core dy]]
 set faults {}
 set notes {}
-set tolerance 0.25
 
 proc fault {text} { lappend ::faults $text }
 proc near {value target {slack 0.25}} { return [expr {abs($value - $target) <= $slack}] }
@@ -61,10 +60,16 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
 }
-set utilization [expr {$used / ($core_width * $core_height)}]
-lappend notes [format "utilization %.1f%%, core %.2f x %.2f um" [expr {100 * $utilization}] $core_width $core_height]
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  fault [format "utilization %.1f%% is not within %.0f points of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_tolerance}] [expr {100 * $utilization_target}]]
+set utilization [expr {100 * $used / ($core_width * $core_height)}]
+lappend notes [format "utilization %.2f%%, core %.2f x %.2f um" $utilization $core_width $core_height]
+
+# One point, as make targets holds it. The flow's own utilization_tolerance
+# (6 points) is no longer read here, since it would pass a core 10% smaller
+# or 13% larger than the frozen outline. It stays in the settings because
+# every layout stage reads that file.
+set utilization_band 1.0
+if {abs($utilization - 100 * $utilization_target) > $utilization_band} {
+  fault [format "utilization %.2f%% is not within %.1f points of %.0f%%" $utilization $utilization_band [expr {100 * $utilization_target}]]
 }
 if {abs($core_width / $core_height - $aspect_ratio) > 0.02 * $aspect_ratio} {
   fault [format "core is %.3f:1, not %.0f:1" [expr {$core_width / $core_height}] $aspect_ratio]
@@ -217,4 +222,9 @@ set verdict [expr {[llength $faults] ? "FAIL" : "PASS"}]
 set text [join [concat [list "# Written by tests/floorplan_check/check.tcl from $database"] $notes $faults [list "floorplan check $verdict"]] \n]
 puts $text
 if {[llength $faults]} { error "floorplan check: [llength $faults] faults" }
-write_report $build_dir/reports/floorplan_check.txt $text
+
+# A test database or test settings that pass by mistake must not replace the
+# flow's report, which make then takes as up to date.
+if {![info exists ::env(DATABASE)] && ![info exists ::env(CHECK_SETTINGS)]} {
+  write_report $build_dir/reports/floorplan_check.txt $text
+}

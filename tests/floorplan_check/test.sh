@@ -34,6 +34,17 @@ else
   failures=$((failures + 1))
 fi
 
+# utilization 2 points above and below the placed figure
+for shift in 2 -2; do
+  rm -f $work/shifted_$shift.odb
+  if env FLOW_BUILD=$build THREADS=$threads SHIFT=$shift MUTATED=$work/shifted_$shift.odb openroad -no_init -exit -threads $threads tests/floorplan_check/utilization.tcl > $work/shifted_$shift.log 2>&1 && [ -f $work/shifted_$shift.odb ]; then
+    check utilization_$shift fail "utilization [0-9.]*% is not within 1.0 points of 53%" DATABASE=$work/shifted_$shift.odb
+  else
+    echo "FAIL utilization_$shift: could not write the database, see $work/shifted_$shift.log"
+    failures=$((failures + 1))
+  fi
+done
+
 # the flow's own stop checks and the technology set-up's layer check
 if env FLOW_BUILD=$build THREADS=$threads openroad -no_init -exit -threads $threads tests/floorplan_check/flow_checks.tcl > $work/flow_checks.log 2>&1; then
   grep "^PASS" $work/flow_checks.log
