@@ -8,6 +8,7 @@ set tolerance $::env(PORT_TOLERANCE)
 set sdc $view_dir/binner_func_$corner.sdc
 set slew_table $::env(SLEW_DIR)/input_slews_$corner.txt
 set figures $work/${corner}_flat.txt
+set load_table $work/${corner}_loads.txt
 file mkdir $work
 
 # sample ports of each interface, inputs then outputs
@@ -47,20 +48,56 @@ proc port_slack {port direction side} {
   return [format %.2f [tcl::mathfunc::min {*}$slacks]]
 }
 
-# {interface port item} slack, for setup (max) and hold (min)
-proc sample_slacks {} {
+# {interface port direction item load} slack, for setup (max) and hold
+# (min), at the SDC's load (sdc) or with every sampled output at its
+# largest load (largest), which leaves the inputs' paths as they are
+proc sample_slacks {load} {
   global samples
   set found {}
   foreach {interface inputs outputs} $samples {
     foreach direction {input output} ports [list $inputs $outputs] {
+      if {$load eq "largest" && $direction eq "input"} continue
       foreach port $ports {
         foreach {item side} {setup max hold min} {
-          dict set found [list $interface $port $direction $item] [port_slack $port $direction $side]
+          dict set found [list $interface $port $direction $item $load] [port_slack $port $direction $side]
         }
       }
     }
   }
   return $found
+}
+
+# The largest load of a sampled output is the last column of its
+# clock-to-output table in the late view, less the pin's own capacitance,
+# which the timer adds to the load. The column is the driver's capacitance
+# limit in the kit.
+proc largest_loads {} {
+  global samples view_dir corner
+  set path $view_dir/binner_$corner.lib
+  set outputs [concat {*}[lmap {interface inputs outputs} $samples { set outputs }]]
+  set pin ""
+  set last {}
+  set capacitances {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s+(pin|bus)\("(.+)"\) \{$} $line -> group name]} { set pin [expr {$group eq "pin" ? $name : ""}] }
+    if {$pin ni $outputs} continue
+    if {[regexp {^\s+capacitance : (\S+);$} $line -> capacitance]} { dict set capacitances $pin $capacitance }
+    if {[regexp {^\s+index_1\("([^"]+)"\);$} $line -> index]} {
+      set load [string trim [lindex [split $index ,] end]]
+      if {![dict exists $last $pin] || $load > [dict get $last $pin]} { dict set last $pin $load }
+    }
+  }
+  set loads {}
+  foreach port $outputs {
+    if {![dict exists $last $port] || ![dict exists $capacitances $port]} { fail "$path: no load index or capacitance for $port" }
+    dict set loads $port [format %.2f [expr {[dict get $last $port] - [dict get $capacitances $port]}]]
+  }
+  return $loads
+}
+
+proc set_largest_loads {} {
+  global loads
+  dict for {port load} $loads { set_load $load [get_ports $port] }
 }
 
 # timing as sign-off sets it up
@@ -109,7 +146,7 @@ if {$role eq "flat"} {
   source [file join [file dirname [info script]] .. flow common.tcl]
   set spef $build_dir/final/$design_top.spef
   if {![file readable $spef]} { fail "cannot read $spef" }
-  file delete $figures
+  file delete $figures $load_table
   read_libraries $corner
   read_checkpoint final/$design_top
   read_spef $spef
@@ -118,14 +155,29 @@ if {$role eq "flat"} {
   time_design
   read_spef $spef
   set lines {}
-  dict for {key slack} [sample_slacks] { lappend lines [list {*}$key $slack] }
+  dict for {key slack} [sample_slacks sdc] { lappend lines [list {*}$key $slack] }
+  set loads [largest_loads]
+  write_text $load_table [join [lmap {port load} $loads { list $port $load }] \n]
+  set_largest_loads
+  dict for {key slack} [sample_slacks largest] { lappend lines [list {*}$key $slack] }
   write_text $figures [join $lines \n]
   puts "REPORT flat $corner: [llength $lines] figures in $figures"
   exit 0
 }
 
-# one instance of the view in a wrapper with the same ports
-if {![file readable $figures]} { fail "cannot read $figures" }
+# one instance of the view in a wrapper with the same ports, at the flat
+# session's loads
+foreach path [list $figures $load_table] {
+  if {![file readable $path]} { fail "cannot read $path" }
+}
+set loads {}
+foreach line [split [string trim [read_text $load_table]] \n] {
+  if {[llength $line] != 2 || ![string is double -strict [lindex $line 1]]} { fail "$load_table: cannot read: $line" }
+  dict set loads {*}$line
+}
+foreach port [concat {*}[lmap {interface inputs outputs} $samples { set outputs }]] {
+  if {![dict exists $loads $port]} { fail "$load_table holds no load for $port" }
+}
 set declarations {}
 foreach line [split [read_text $view_dir/binner.v] \n] {
   if {[regexp {^\s*(input|output|inout)\s+(\[\d+:\d+\]\s+)?([\w\\\[\]]+)\s*;} $line -> direction range name]} {
@@ -173,13 +225,18 @@ set_measured_slews
 time_design
 
 # worst difference of view against flat over the figures that match
-proc worst_difference {model flat interface} {
+proc worst_difference {model flat interface load} {
+  global loads
   set worst 0.0
   set where ""
   set missing {}
   dict for {key slack} $model {
-    lassign $key key_interface port direction item
-    if {$key_interface ne $interface} continue
+    lassign $key key_interface port direction item key_load
+    if {$key_interface ne $interface || $key_load ne $load} continue
+    if {![dict exists $flat $key]} {
+      lappend missing "$port $item"
+      continue
+    }
     set reference [dict get $flat $key]
     if {$slack eq "" || $reference eq ""} {
       if {$slack ne $reference} { lappend missing "$port $item" }
@@ -188,7 +245,8 @@ proc worst_difference {model flat interface} {
     set difference [expr {$slack - $reference}]
     if {abs($difference) >= abs($worst)} {
       set worst $difference
-      set where [format "%s %s %s: view %.2f ps, flat %.2f ps" $port $direction $item $slack $reference]
+      set at [expr {$load eq "largest" ? " at [dict get $loads $port] fF" : ""}]
+      set where [format "%s %s %s%s: view %.2f ps, flat %.2f ps" $port $direction $item $at $slack $reference]
     }
   }
   return [list $worst $where $missing]
@@ -196,38 +254,52 @@ proc worst_difference {model flat interface} {
 
 # The views carry the block's 5% variation, so the chip times the block's
 # instance without derates of its own, and the SDC's derates stay on
-# everything else. Judged: setup and hold at the sampled inputs and outputs,
-# view so read against the flat design with the derates. Reported: the
-# view with the SDC's derates on the instance too, as a chip that leaves
-# out the instance's derate would time it.
+# everything else. Judged: setup and hold at the sampled inputs and outputs
+# at the SDC's load, and at the sampled outputs with each at its largest
+# load, view so read against the flat design with the derates. Reported:
+# the view with the SDC's derates on the instance too, as a chip that
+# leaves out the instance's derate would time it.
 set flat {}
 foreach line [split [string trim [read_text $figures]] \n] {
+  if {[llength $line] != 6} { fail "$figures: cannot read: $line" }
   dict set flat [lrange $line 0 end-1] [lindex $line end]
 }
-set doubled [sample_slacks]
+set doubled [sample_slacks sdc]
 set_timing_derate -cell_delay -early 1.0 [get_cells_kept u_binner]
 set_timing_derate -cell_delay -late 1.0 [get_cells_kept u_binner]
-set model [sample_slacks]
-set results {}
+set model [sample_slacks sdc]
+set_largest_loads
+set model [dict merge $model [sample_slacks largest]]
+if {[dict size $model] != [dict size $flat]} { fail "[dict size $model] figures from the view, [dict size $flat] in $figures" }
 set lines {}
 dict for {key slack} $model {
-  lappend lines [list {*}$key $slack [dict get $doubled $key] [dict get $flat $key]]
+  set reported [expr {[dict exists $doubled $key] ? [dict get $doubled $key] : "-"}]
+  lappend lines [list {*}$key $slack $reported [dict get $flat $key]]
 }
-foreach {interface inputs outputs} $samples {
-  lassign [worst_difference $model $flat $interface] worst where missing
-  set verdict [expr {abs($worst) <= $tolerance && ![llength $missing] ? "PASS" : "FAIL"}]
-  lappend results $verdict
-  puts [format "%-6s %-17s worst difference %+.2f ps, at most %s (%s)%s" $verdict $corner/$interface $worst $tolerance $where \
-    [expr {[llength $missing] ? ", timed on one side only: [lrange $missing 0 3]" : ""}]]
-  lassign [worst_difference $doubled $flat $interface] worst where
-  puts [format "REPORT %-17s with the derates on the view's instance too %+.2f ps (%s)" $corner/$interface $worst $where]
+set failures {}
+foreach {load label} {sdc "SDC load" largest "largest load"} {
+  set failed 0
+  foreach {interface inputs outputs} $samples {
+    lassign [worst_difference $model $flat $interface $load] worst where missing
+    set verdict [expr {abs($worst) <= $tolerance && ![llength $missing] ? "PASS" : "FAIL"}]
+    if {$verdict eq "FAIL"} { incr failed }
+    puts [format "%-6s %-17s %-13s worst difference %+.2f ps, at most %s (%s)%s" $verdict $corner/$interface $label $worst $tolerance \
+      $where [expr {[llength $missing] ? ", timed on one side only: [lrange $missing 0 3]" : ""}]]
+    if {$load eq "sdc"} {
+      lassign [worst_difference $doubled $flat $interface $load] worst where
+      puts [format "REPORT %-17s %-13s with the derates on the view's instance too %+.2f ps (%s)" $corner/$interface $label $worst $where]
+    }
+  }
+  lappend failures $failed
 }
+puts "REPORT $corner largest loads: [join [lmap {port load} $loads { format "%s %s fF" $port $load }] {, }]"
 
 write_text $work/${corner}_compared.txt [join $lines \n]
 
-set failed [llength [lsearch -all $results FAIL]]
-if {$failed} {
-  puts "FAIL view-liberty: $corner: $failed interfaces differ by more than $tolerance ps"
+lassign $failures at_sdc at_largest
+if {$at_sdc + $at_largest} {
+  puts "FAIL view-liberty: $corner: [expr {$at_sdc + $at_largest}] interfaces differ by more than $tolerance ps\
+    (SDC load: $at_sdc, largest load: $at_largest)"
   exit 1
 }
-puts "PASS view-liberty: $corner: every sampled port within $tolerance ps"
+puts "PASS view-liberty: $corner: every sampled port within $tolerance ps at the SDC load and at the largest load"

@@ -33,9 +33,10 @@ release 1.0. Records 8, 9 and 11 (commits 90d42d5, 31ba1a0 and 6a30dda)
 gave releases 1.0.1 to 1.0.3. Each table names its run and database. The
 figures that record-13's run did not produce are the flow's drop estimates,
 which ``flow/drop.tcl`` gave separately on record-10's databases (see IR
-drop budget), one figure of record-8's late Liberty views, and one of run
-views-3, which first wrote the views with the block's variation, from
-record-11's final database (see Using the Liberty views).
+drop budget), one figure of record-8's late Liberty views, and those of run
+views-4, which wrote the views with the derates on every load of the
+clock-to-output tables, from a clean build of commit 58f228b (see Using the
+Liberty views).
 
 Outline
 -------
@@ -615,9 +616,11 @@ Arc                         Shift
 input setup and hold        the slack that the derates take from the input's
                             paths, for each edge of the input
 late clock-to-output        derated late arrival less the nominal late
-                            arrival, for each edge of the output
+                            arrival, for each edge of the output and each
+                            load of its table
 early clock-to-output       derated early arrival less the nominal late
-                            arrival, for each edge of the output
+                            arrival, for each edge of the output and each
+                            load of its table
 clock tree paths            derated early and late latency of the clock over
                             its registers less the nominal ones
 ==========================  ==================================================
@@ -638,20 +641,33 @@ TT      +17.7        +18.1       +27.6            -24.1            -12.3, +15.2
 FF      +14.2        +14.5       +22.2            -19.9            -9.9, +12.5
 ======  ===========  ==========  ===============  ===============  ==================
 
-A shift is constant over a table. The clock-to-output tables run over the
-load at the output, and their shift is exact at the block's own 4 fF. At a
-larger load the extra delay of the output's last stage is carried without
-its derate, about 11 ps at 92 fF on ``lw_valid`` at SS (run views-3), so a chip load well
-above 4 fF needs a buffer of the chip's or margin for that part.
+The clock-to-output tables run over the total load on the output pin, from
+1.44 to 92.16 fF on every output of the block. The derates scale the output
+stage's delay, which grows with the load, so each column gets the difference
+measured with the port loaded to that column less the pin's own capacitance
+(0.3 fF on ``lw_valid``, for example), which the chip's timer adds to its
+load. At 92.16 fF the derates add up to 48.6 ps to the late clock-to-output
+at SS, 34.6 ps at TT and 27.0 ps at FF, and take up to 43.2, 30.7 and 24.5
+ps from the early one (run views-4), against the figures at 4 fF above. The
+transition tables stay nominal, since the derates change delays and not
+slews. The slew at ``lw_valid`` with 92 fF at SS is the same with and
+without them.
+
+Record-13's views, those of release 1.0.4, were shifted by one constant
+over each table, measured at the block's own 4 fF. At the largest load they
+leave out the derate on the output stage's extra delay, up to 10.8 ps at SS
+(run views-4). A chip that loads those views' outputs well above 4 fF needs
+a buffer of its own or margin for that part.
 
 The view check (``make view-liberty``) reads the views in this way and
 compares them with the flat routed block under the hand-off SDC with its
-derates, on sampled ports of every interface. In record-13, setup and
-hold at the inputs and at the outputs agreed within 0.34 ps at every
-corner. Record-11's views were written before the views carried the
-variation, and against the derated block they read up to 24.1 ps too much
-slack at SS (``vtx_tlast`` setup), 18.1 ps at TT and 14.3 ps at FF, and up
-to 12.3 ps on the register port.
+derates, on sampled ports of every interface, at the SDC's 4 fF and again
+with every sampled output at its largest load, 91.86 to 92.00 fF. In
+record-13, setup and hold at the inputs and at the outputs agreed within
+0.34 ps at 4 fF at every corner. Record-11's views were written before the
+views carried the variation, and against the derated block they read up to
+24.1 ps too much slack at SS (``vtx_tlast`` setup), 18.1 ps at TT and 14.3
+ps at FF, and up to 12.3 ps on the register port.
 
 ======  ======================================  ================================
 Corner  Record-11 views, worst difference (ps)  Record-13, worst difference (ps)
@@ -659,6 +675,21 @@ Corner  Record-11 views, worst difference (ps)  Record-13, worst difference (ps)
 SS      +24.1 (``vtx_tlast`` setup)             +0.34 (``cfg_rdata[0]`` setup)
 TT      +18.1 (``vtx_tlast`` hold)              +0.34 (``lw_valid`` setup)
 FF      +14.3 (``vtx_tlast`` hold)              +0.34 (``lw_valid`` setup)
+======  ======================================  ================================
+
+At the largest load, views with one shift a table, as record-13 wrote
+them, read up to 10.8 ps too much setup slack at SS, 7.0 ps at TT and
+4.9 ps at FF. The views of run views-4 agree within 0.8 ps there and within
+0.34 ps at 4 fF, as record-13's did. The difference left at the largest
+load is the nominal model's own, and in each worst case the view reads less
+slack than the flat block.
+
+======  ======================================  ================================
+Corner  One shift a table, largest load (ps)    Views-4, largest load (ps)
+======  ======================================  ================================
+SS      +10.78 (``cfg_ack`` setup)              -0.79 (``lw_data[255]`` setup)
+TT      +7.00 (``cfg_ack`` setup)               -0.52 (``lw_valid`` setup)
+FF      +4.89 (``cfg_ack`` setup)               -0.37 (``lw_data[255]`` setup)
 ======  ======================================  ================================
 
 Views
@@ -784,10 +815,11 @@ The following stay open or unmeasured in record-13:
 * Every figure that rests on the fakeram macros is an estimate, since
   their Liberty view is typical only (see SRAMs). None of the hold paths
   above touches a macro.
-* The Liberty views carry the block's variation as a constant shift over
-  each table, exact at the block's 4 fF output load. At a much larger chip
-  load the output's last stage is carried without its derate (see
-  On-chip variation).
+* Record-13's Liberty views carry the block's variation as a constant
+  shift over each table, exact at the block's 4 fF output load. At the
+  largest load they read up to 10.8 ps too much setup slack at SS. The
+  views that ``flow/views.tcl`` writes since run views-4 carry the derate
+  at every load and agree within 0.8 ps there (see On-chip variation).
 * ``optimize_mirroring`` gave a different result from run to run at the
   end of the clock tree stage's session, and repeats on a database just
   read, where the flow now runs it. The cause inside the tool was not

@@ -64,10 +64,25 @@ proc clock_of {port} {
   return [lindex $clocks 0]
 }
 
-# arcs of the model by port
+# arcs of the model by port, with the load index and capacitance of each
+# output
 set arcs {}
+set templates {}
+set indices {}
+set capacitances {}
+set group ""
+set kind ""
 foreach line $model {
-  regexp {^\s+pin\("(.+)"\) \{$} $line -> pin
+  if {[regexp {^\s+lu_table_template\((\S+)\) \{$} $line -> template]} { dict set templates $template {} }
+  if {[regexp {^\s+variable_\d : (\w+);$} $line -> variable]} { dict lappend templates $template $variable }
+  if {[regexp {^\s+(pin|bus)\("(.+)"\) \{$} $line -> group pin]} {
+    set kind ""
+    set direction ""
+  }
+  regexp {^\s+direction : (\w+);$} $line -> direction
+  if {$group eq "pin" && $direction eq "output" && [regexp {^\s+capacitance : (\S+);$} $line -> capacitance]} {
+    dict set capacitances $pin $capacitance
+  }
   if {[regexp {^\s+timing\(\) \{$} $line]} { set related $pin }
   regexp {^\s+related_pin : "(.+)";$} $line -> related
   if {[regexp {^\s+timing_type : (\w+);$} $line -> type]} {
@@ -75,6 +90,23 @@ foreach line $model {
     if {$kind eq ""} { error "$nominal: $pin has a $type arc, which the views cannot carry variation on" }
     if {[dict exists $arcs $pin $kind]} { error "$nominal: $pin has two $kind arcs" }
     dict set arcs $pin $kind [clock_of $related]
+  }
+  if {$kind eq "output" && [regexp {^\s+\w+\((\S+)\) \{$} $line -> template]} {
+    if {$template eq "scalar" || [dict get $templates $template] ne "total_output_net_capacitance"} {
+      error "$nominal: a clock-to-output table of $pin is not indexed by the output load alone ($template)"
+    }
+  }
+  if {$kind eq "output" && [regexp {^\s+index_1\("([^"]+)"\);$} $line -> index]} {
+    set index [lmap load [split $index ,] { string trim $load }]
+    if {[dict exists $indices $pin] && [dict get $indices $pin] ne $index} {
+      error "$nominal: the clock-to-output tables of $pin have different load indices"
+    }
+    dict set indices $pin $index
+  }
+}
+dict for {pin kinds} $arcs {
+  if {[dict exists $kinds output] && !([dict exists $indices $pin] && [dict exists $capacitances $pin])} {
+    error "$nominal: no load index or capacitance for the clock-to-output arc of $pin"
   }
 }
 
@@ -89,11 +121,32 @@ dict for {pin kinds} $arcs {
   }
 }
 
+# arrival at each output edge in ps, late and early
+proc output_timing {} {
+  global arcs
+  set timing {}
+  dict for {pin kinds} $arcs {
+    if {![dict exists $kinds output]} continue
+    set port [get_ports $pin]
+    foreach side {max min} {
+      foreach edge {rise fall} {
+        set arrivals {}
+        foreach path [find_timing_paths -from [get_clocks [dict get $kinds output]] -${edge}_to $port -path_delay $side -unconstrained \
+            -group_path_count 1 -endpoint_path_count 1] {
+          lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+        if {[llength $arrivals]} { dict set timing $pin $side $edge [tcl::mathfunc::$side {*}$arrivals] }
+      }
+    }
+  }
+  return $timing
+}
+
 # timing of each arc in ps: the worst slack from an input edge, the arrival
 # at an output edge, and the latency of a clock over its registers
 proc port_timing {} {
   global arcs
-  set timing {}
+  set timing [output_timing]
   dict for {pin kinds} $arcs {
     set port [get_ports $pin]
     dict for {kind clock} $kinds {
@@ -107,17 +160,6 @@ proc port_timing {} {
             lappend slacks [get_property $path slack]
           }
           if {[llength $slacks]} { dict set timing $pin $kind $edge [tcl::mathfunc::min {*}$slacks] }
-        }
-      } elseif {$kind eq "output"} {
-        foreach side {max min} {
-          foreach edge {rise fall} {
-            set arrivals {}
-            foreach path [find_timing_paths -from [get_clocks $clock] -${edge}_to $port -path_delay $side -unconstrained \
-                -group_path_count 1 -endpoint_path_count 1] {
-              lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
-            }
-            if {[llength $arrivals]} { dict set timing $pin $side $edge [tcl::mathfunc::$side {*}$arrivals] }
-          }
         }
       } elseif {$kind eq "max_clock_tree_path"} {
         sta::redirect_string_begin
@@ -137,8 +179,32 @@ proc port_timing {} {
   return $timing
 }
 
+# Output arrivals at every column of the clock-to-output tables. A table
+# column is the total load on the view's pin, which includes the pin's own
+# capacitance, so the port takes the column less that capacitance.
+proc column_timing {} {
+  global indices capacitances
+  set timing {}
+  set columns [tcl::mathfunc::max {*}[lmap index [dict values $indices] { llength $index }]]
+  for {set column 0} {$column < $columns} {incr column} {
+    dict for {pin index} $indices {
+      if {$column >= [llength $index]} continue
+      set_load [expr {max(0.0, [lindex $index $column] - [dict get $capacitances $pin])}] [get_ports $pin]
+    }
+    dict for {pin arrivals} [output_timing] {
+      if {$column < [llength [dict get $indices $pin]]} { dict set timing $pin $column $arrivals }
+    }
+  }
+  return $timing
+}
+
+# derated and nominal timing, each at the SDC's loads and at every column
+set loads [dict map {pin index} $indices { sta::capacitance_sta_ui [sta::port_ext_pin_cap [get_ports $pin] max] }]
 set derated [port_timing]
+set derated_columns [column_timing]
 unset_timing_derate
+set plain_columns [column_timing]
+dict for {pin load} $loads { set_load $load [get_ports $pin] }
 set plain [port_timing]
 
 # The late and the early view carry the block's variation. Each input's
@@ -147,11 +213,17 @@ set plain [port_timing]
 # write_timing_model gives an output its late clock-to-output only, which
 # would hide hold misses at the chip's registers behind it, so the late view
 # takes the derated late arrival and the early view, for read_liberty -min,
-# the derated early one. A shift is constant over a table, so at a load far
-# from the block's 4 fF the last stage's share of the delay change is not
-# derated.
-proc variation {pin kind edge side} {
-  global derated plain
+# the derated early one. Each column of a clock-to-output table takes the
+# difference measured at its own load, since the derates scale the output
+# stage's delay, and that grows with the load.
+proc variation {pin kind edge side {column ""}} {
+  global derated plain derated_columns plain_columns
+  if {$kind eq "output" && $column ne ""} {
+    if {![dict exists $derated_columns $pin $column $side $edge] || ![dict exists $plain_columns $pin $column max $edge]} {
+      error "no derated and nominal timing for the output arc of $pin ($edge) at column $column"
+    }
+    return [expr {[dict get $derated_columns $pin $column $side $edge] - [dict get $plain_columns $pin $column max $edge]}]
+  }
   set keys [list [expr {$kind eq "output" ? $side : $kind}] $edge]
   if {![dict exists $derated $pin {*}$keys] || ![dict exists $plain $pin {*}$keys]} {
     error "no derated and nominal timing for the $kind arc of $pin ($edge)"
@@ -164,7 +236,7 @@ proc variation {pin kind edge side} {
 
 # one view from the nominal model, with the clock-to-output of one side
 proc write_view {path library side} {
-  global model nominal plain
+  global model nominal plain indices
   set lines {}
   set tables 0
   set shifted 0
@@ -184,11 +256,21 @@ proc write_view {path library side} {
     if {[regexp {^cell_(rise|fall)$|^(rise|fall)_constraint$} $table -> cell_edge check_edge]
         && [regexp {^(\s+values\(")([^"]+)("\);)$} $line -> head values tail]} {
       set edge $cell_edge$check_edge
-      set shift [variation $pin $kind $edge $side]
-      if {[string match *_clock_tree_path $kind] && abs($values - [dict get $plain $pin $kind $edge]) > 0.01} {
-        error "$nominal: $kind $edge of $pin is $values ps, report_clock_latency gives [dict get $plain $pin $kind $edge] ps"
+      set values [split $values ,]
+      if {$kind eq "output"} {
+        if {[llength $values] != [llength [dict get $indices $pin]]} {
+          error "$nominal: a clock-to-output table of $pin holds [llength $values] values for [llength [dict get $indices $pin]] loads"
+        }
+        set column -1
+        set values [lmap value $values { expr {$value + [variation $pin $kind $edge $side [incr column]]} }]
+      } else {
+        if {[string match *_clock_tree_path $kind] && abs($values - [dict get $plain $pin $kind $edge]) > 0.01} {
+          error "$nominal: $kind $edge of $pin is $values ps, report_clock_latency gives [dict get $plain $pin $kind $edge] ps"
+        }
+        set shift [variation $pin $kind $edge $side]
+        set values [lmap value $values { expr {$value + $shift} }]
       }
-      set line $head[join [lmap value [split $values ,] { format %.5f [expr {$value + $shift}] }] ,]$tail
+      set line $head[join [lmap value $values { format %.5f $value }] ,]$tail
       set table ""
       incr shifted
     }
@@ -203,6 +285,8 @@ write_view $views/${design_top}_$corner.lib ${design_top}_$corner max
 write_view $views/${design_top}_${corner}_early.lib ${design_top}_${corner}_early min
 
 # derated against nominal timing by port
+# The clock-to-output rows give the SDC's load, then the last column of the
+# output's tables.
 set rows [list "# Written by flow/views.tcl: what the derates add to each arc of $design_top at $corner, ps" \
   "# port            arc                      rise     fall"]
 dict for {pin kinds} $arcs {
@@ -211,6 +295,12 @@ dict for {pin kinds} $arcs {
       foreach {label side} {late max early min} {
         lappend rows [format "%-16s %-20s %8.2f %8.2f" $pin $label {*}[lmap edge {rise fall} {
           expr {[dict get $derated $pin $side $edge] - [dict get $plain $pin $side $edge]}
+        }]]
+      }
+      set last [expr {[llength [dict get $indices $pin]] - 1}]
+      foreach {label side} {late max early min} {
+        lappend rows [format "%-16s %-20s %8.2f %8.2f" $pin "$label [format %g [lindex [dict get $indices $pin] end]] fF" {*}[lmap edge {rise fall} {
+          expr {[dict get $derated_columns $pin $last $side $edge] - [dict get $plain_columns $pin $last $side $edge]}
         }]]
       }
     } else {

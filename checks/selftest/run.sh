@@ -150,9 +150,9 @@ expect_failure "view-lef, vtx_tvalid on the east edge" "pins on another side 1 (
   TOP_LAYER=$VIEW_TOP_LAYER $openroad checks/view_lef.tcl
 
 # the FF view in place of the SS one, as when several corners share a session
-ln -sf $(realpath $views/binner_FF.lib) $work/views/binner_SS.lib
 liberty_env="$view_env VIEW_DIR=$work/views CHECK_WORK=$work/view_liberty SLEW_DIR=$flow/reports/views PORT_TOLERANCE=$PORT_TOLERANCE CORNER=SS"
 if env $liberty_env ROLE=flat $openroad checks/view_liberty.tcl > $work/view_liberty_flat.log 2>&1; then
+  ln -sf $(realpath $views/binner_FF.lib) $work/views/binner_SS.lib
   expect_failure "view-liberty, the FF view as the SS one" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty.log \
     env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
   # the late view read for early delays too, as write_timing_model gives it
@@ -168,6 +168,21 @@ if env $liberty_env ROLE=flat $openroad checks/view_liberty.tcl > $work/view_lib
   ln -s $(realpath $views/binner_SS_early.lib) $work/views/binner_SS_early.lib
   expect_failure "view-liberty, the nominal model as the late view" "FAIL view-liberty: SS: [1-9] interfaces differ" $work/view_liberty_nominal.log \
     env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
+  # Both views with one shift over each clock-to-output table, read at the
+  # SDC's load: they agree there and miss at the largest loads.
+  rm -f $work/views/binner_SS.lib $work/views/binner_SS_early.lib
+  sdc_load=$(sed -n 's/^set_load \([0-9.]*\) \[all_outputs\]$/\1/p' constraints/common.sdc)
+  if [ -n "$sdc_load" ] && ( for view in binner_SS binner_SS_early; do
+      tclsh checks/selftest/constant_shift.tcl $flow/reports/views/binner_SS_nominal.lib $views/$view.lib $sdc_load \
+        $work/views/$view.lib || exit 1
+    done ) > $work/constant_shift.log 2>&1; then
+    expect_failure "view-liberty, one shift a clock-to-output table" \
+      "FAIL view-liberty: SS: [1-9] interfaces differ by more than $PORT_TOLERANCE ps (SDC load: 0, largest load: [1-9])" \
+      $work/view_liberty_constant.log env $liberty_env ROLE=model sta -no_init -exit -threads $threads checks/view_liberty.tcl
+  else
+    echo "FAIL view-liberty: no views with one shift a table (SDC load '$sdc_load'), see $work/constant_shift.log"
+    failures=$((failures + 1))
+  fi
 else
   echo "FAIL view-liberty: the flat session did not run, see $work/view_liberty_flat.log"
   failures=$((failures + 1))
