@@ -44,11 +44,11 @@ scan-sim:
 	@CHECK_WORK=$(CHECKS_BUILD)/scan tclsh checks/scan_sim.tcl
 
 four-state:
-	@CHECK_WORK=$(CHECKS_BUILD)/four_state tclsh checks/four_state.tcl
+	@CHECK_WORK=$(CHECKS_BUILD)/four_state $(FOUR_STATE_ENV) tclsh checks/four_state.tcl
 
 targets:
 	@mkdir -p $(CHECKS_BUILD)/targets
-	@THREADS=$(CHECK_THREADS) FLOW_BUILD=$(FLOW_BUILD) CHECK_ODB=$(CHECK_ODB) BENCH_DIR=$(BENCH_DIR) \
+	@THREADS=$(CHECK_THREADS) FLOW_BUILD=$(FLOW_BUILD) CHECK_ODB=$(CHECK_ODB) BENCH_DIR=$(BENCH_DIR) $(TARGETS_ENV) \
 		LIMITS=signoff/binner.limits.toml RTL_FROZEN=$(RTL_FROZEN) UTILIZATION=$(UTILIZATION) \
 		UTILIZATION_BAND=$(UTILIZATION_BAND) SLVT_SHARE=$(SLVT_SHARE) CHAIN_LIMIT=$(CHAIN_LIMIT) CLOCK_SKEW=$(CLOCK_SKEW) \
 		$(CHECK_OPENROAD) checks/targets.tcl > $(CHECKS_BUILD)/targets/targets.log 2>&1; \

@@ -3,6 +3,8 @@ set work $::env(CHECK_WORK)
 set cells $::env(FLOW_HOME)/platforms/asap7/verilog/stdcell
 set timeout [expr {[info exists ::env(SIM_TIMEOUT)] ? $::env(SIM_TIMEOUT) : 600}]
 set mutation [expr {[info exists ::env(FOUR_STATE_MUTATION)] ? $::env(FOUR_STATE_MUTATION) : ""}]
+set design_json [expr {[info exists ::env(DESIGN_JSON)] ? $::env(DESIGN_JSON) : "design.json"}]
+set testbench [expr {[info exists ::env(FOUR_STATE_TB)] ? $::env(FOUR_STATE_TB) : "checks/four_state_tb.sv"}]
 set started [clock seconds]
 file mkdir $work
 
@@ -20,9 +22,9 @@ proc read_text {path} {
 }
 
 # RTL in the order of design.json
-if {![regexp {"files"\s*:\s*\[([^\]]*)\]} [read_text design.json] -> list]} { fail "no files list in design.json" }
+if {![regexp {"files"\s*:\s*\[([^\]]*)\]} [read_text $design_json] -> list]} { fail "no files list in $design_json" }
 set rtl [regexp -all -inline {[^\s",]+} $list]
-if {![llength $rtl]} { fail "design.json lists no RTL" }
+if {![llength $rtl]} { fail "$design_json lists no RTL" }
 
 # The lost reset of the packer's head register, which must show up as an
 # unknown lw_valid.
@@ -42,7 +44,7 @@ if {$mutation eq "lost_reset"} {
 
 # SRAM models that write plainly, and the kit's flop file for the clock
 # gate cell
-set sources [concat $rtl [lsort [glob tb/models/fakeram_*.sv]] [glob $cells/asap7sc7p5t_SEQ_RVT_*.v] checks/four_state_tb.sv]
+set sources [concat $rtl [lsort [glob tb/models/fakeram_*.sv]] [glob $cells/asap7sc7p5t_SEQ_RVT_*.v] $testbench]
 if {[catch {exec iverilog -g2012 -s four_state_tb -o $work/four_state.vvp {*}$sources > $work/compile.log 2>@1}]} {
   puts [exec tail -20 $work/compile.log]
   fail "iverilog stopped, see $work/compile.log"

@@ -205,7 +205,8 @@ if {![file readable $limits_file]} {
       dict set goals $figure [list $bound $value]
     }
   }
-  set sources [concat [glob -nocomplain rtl/*.sv tb/*.sv tb/models/*.sv] [glob -nocomplain -type f tests/cases/*/*]]
+  set root [expr {[info exists ::env(SOURCES_ROOT)] ? $::env(SOURCES_ROOT) : "."}]
+  set sources [concat [glob -nocomplain $root/rtl/*.sv $root/tb/*.sv $root/tb/models/*.sv] [glob -nocomplain -type f $root/tests/cases/*/*]]
   set newest 0
   foreach source $sources { set newest [expr {max($newest, [file mtime $source])}] }
   foreach {figure run} {latency_cycles latency groups_per_kcycle workload} {

@@ -230,7 +230,7 @@ read-only fields are ignored.
 =======  ===============  ======  ============  ===============================================
 Addr     Name             Access  Reset         Fields
 =======  ===============  ======  ============  ===============================================
-0x00     ``ID``           R       0x4249_4E01   design identifier
+0x00     ``ID``           R       0x4249_4E02   design identifier
 0x04     ``CTRL``         W       0             [0] ``START``: write 1 to copy the settings and
                                                 initialize the bins. Ignored while
                                                 ``STATUS.READY`` or ``STATUS.BUSY`` is 1.
@@ -262,8 +262,8 @@ event in the same cycle as a write of 1 to it stays set.
 ``LIST_BASE``, ``HEADER_BASE``, ``CAP``, ``SCREEN`` and ``PRIM_BASE`` are
 frame-scoped: they read back what was last written, and the binner uses the
 working copies taken at ``START`` and at each header dump. The four counters
-count from core reset, wrap at 2^32 and are cleared by a write of any value.
-An event in the same cycle as the clearing write may be lost. Each counter
+count from core reset, wrap at 2^32 and are cleared by a write of any value
+(see Ordering and contention for events in the cycle of the write). Each counter
 has already counted an event when the list write or header word that it
 caused is transferred, so it can be read back after the output drains.
 
@@ -333,6 +333,13 @@ the same strip share a tile                            dropped without using the
 Register write during a frame                          Takes effect at a frame boundary, as in
                                                        Frames and headers.
 Register read of a counter that is counting            Value at some cycle during the request.
+Clearing write to a counter in a cycle with events     The counter is set to the number of its
+                                                       events in the cycle in which the write
+                                                       takes effect (0 to 4 entries or drops, 0
+                                                       or 1 frame ends or primitives), so no event
+                                                       is lost or counted twice. Release 1.0.4
+                                                       (``ID`` 0x4249_4E01) set it to 0 and lost
+                                                       those events.
 ``START`` while ready or busy                          Ignored.
 Frame-end beats back to back                           Each gives its own header dump, in order.
 Request across ``rst_n`` or ``cfg_rst_n``              As in Resets.

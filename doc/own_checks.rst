@@ -187,13 +187,19 @@ register    ``cfg_req``, ``cfg_we``, ``cfg_addr[0]``,  ``cfg_ack``, ``cfg_rdata[
 ==========  =========================================  ====================================
 
 For each interface, the setup and hold slack of the paths from the sampled
-inputs and to the sampled outputs must agree within 5 ps. The flat design is
-timed with the SDC's derates. The views carry the block's variation, so they
-are read as the integration notes tell the chip to read them: the SDC's
-derates stay on, and the cell derate of the views' instance is set to 1,
-early and late. The difference with the SDC's derates on the instance too,
-which counts the variation twice, is reported at every corner and not
-judged.
+inputs and to the sampled outputs must agree within 5 ps at the SDC's 4 fF
+load. The sampled outputs are then timed once more, each with its largest
+load, and must agree within 5 ps there as well. The largest load is the last
+column of the output's clock-to-output table in the late view (the driver's
+capacitance limit in the kit, 92.16 fF on every sampled output) less the
+pin's own capacitance, which the timer adds to it. The flat session finds
+these loads and writes them for the view session, so both time the same
+loads. The flat design is timed with the SDC's derates. The views carry the
+block's variation, so they are read as the integration notes tell the chip
+to read them: the SDC's derates stay on, and the cell derate of the views'
+instance is set to 1, early and late. The difference with the SDC's derates
+on the instance too, which counts the variation twice, is reported at every
+corner and not judged.
 
 Hand-off SDC
 ------------
@@ -249,10 +255,53 @@ as well, in place of the early one      5 ps
 the nominal SS model of                 interfaces differ by more than
 ``write_timing_model`` in place of the  5 ps
 late view, without the variation
+both SS views with one shift over each  interfaces differ by more than
+clock-to-output table, the difference   5 ps at the largest load and
+at 4 fF, as the views were written      none at 4 fF
+before run views-4
 the SS hand-off SDC with every minimum  hold slack differs from the
 input delay at 0, leaving out the       project's constraints
 clock arrival
 ======================================  ====================================
+
+Floorplan check
+---------------
+
+``make flow-ci`` holds the placed database and the flow's settings to the
+floorplan and scan targets with ``tests/floorplan_check/check.tcl``. The
+utilization is counted as ``make targets`` counts it (cells, taps and macros
+over the core) and must lie within one point of the specification's 53%.
+The flow's settings still carry a tolerance of 6 points, which the check
+does not read, because a band that wide would pass a core 10% smaller or 13%
+larger than the frozen outline. The check also holds the core to 2:1 within
+2%, every macro to its place within 0.25 um and its orientation, the
+channels between macros to within 0.2 um, every standard cell outside the
+macro halos and every port to its edge and span. Every flop must be on a
+chain of one clock, within the specification's chain limit and not ending on
+a synchronizer's first stage. No routing layer, routing range or supply
+shape may lie above M7.
+
+After the check has passed on the placed design, ``make flow-ci`` runs it
+on bad inputs made at test time, and the rule fails unless every one of
+them fails with its reason:
+
+======================================  ====================================
+Bad input                               Expected failure
+======================================  ====================================
+settings with signal routing up to M8   routing range above M7
+bank 5 turned to MY                     bank5 is MY, not R0
+``vtx_tdata[0]`` moved to the east      a pin on the east edge
+edge
+the placed design with 2 points of the  utilization not within one point of
+core added in decap cells               53%
+the placed design with 2 points of the  utilization not within one point of
+core taken out of the logic cells       53%
+======================================  ====================================
+
+The same rule then shows the flow's own stop checks failing on a constraint
+that names a missing port, an unconstrained ``lw_ready``, two overlapping
+bank macros and a cell whose VDD pin is off its net, and the technology
+set-up's layer check failing on an M8 layer in the technology LEF.
 
 Bump feed points
 ----------------

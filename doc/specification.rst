@@ -508,6 +508,109 @@ most 25% of all cells. The vertex and list-write ports have 450 and 500 ps of
 outside delay, so ``vtx_tvalid`` and ``lw_ready`` each go into a single flop
 before any fan-out.
 
+Release 1.1 ECO
+---------------
+
+Release 1.0.4 (commit 9a01f81) has gone to the chip, so its placement, clock
+tree and pins are frozen. Release 1.1 changes one function, the clearing
+write of a counter, and comes as a functional ECO on release 1.0.4's final
+routed database. The frozen flow still builds that database, and
+``make eco1-views`` builds the ECO from it under build/eco1.
+
+In release 1.1 a write to ``FRAME_COUNT``, ``ENTRY_COUNT``, ``DROP_COUNT``
+or ``PRIM_COUNT`` sets the counter to the events of the cycle in which the
+write takes effect, and ``ID`` reads 0x4249_4E02. The counters add the
+event counts registered one cycle earlier, so the new next state is
+``clear ? increment : count + increment``. The increment is 3 bits wide
+for entries and drops and 1 bit for frame ends and primitives, so only
+the counters' low bits change. The RTL change is eco/counter_clear/rtl.patch,
+and make applies it to a copy of rtl/.
+
+Changed registers
+~~~~~~~~~~~~~~~~~
+
+The patched RTL is synthesized with the frozen synthesis script. Both
+netlists are then cut at their registers, clock gates and macros
+(eco/flow/cones.py), and Yosys's equiv proves each register, clock gate
+and macro input of one equal to the other's (eco/flow/changed.tcl). An
+input that it cannot prove is taken as changed. Before that, both views must
+have the same register, clock gate and macro pins. In run eco1-1 equiv
+proved 25,240 of 25,250 points, and the ten left are exactly the ones that
+the patch changes:
+
+=============================================  ========================
+Register input                                 Change
+=============================================  ========================
+``counter_value[0]`` (``FRAME_COUNT`` bit 0)   clear loads the increment
+``counter_value[32:34]`` (``ENTRY_COUNT``)      clear loads the increment
+``counter_value[64:66]`` (``DROP_COUNT``)       clear loads the increment
+``counter_value[96]`` (``PRIM_COUNT`` bit 0)   clear loads the increment
+``read_data[1:0]``                             ``ID`` 0x...01 to 0x...02
+=============================================  ========================
+
+Edits
+~~~~~
+
+The fan-in cone of each changed input is taken from the patched netlist
+and copied into the database (eco/flow/patch.tcl). A cone ends at
+registers, macros and ports, which keep their names from synthesis, and
+at a named net that both netlists and the database have and that equiv
+proved equal, such as ``core_reset``. Gate and net names from synthesis
+do not match between the two runs, so the cone's own cells and nets get
+new names (``eco1_cell_N``, ``eco1_net_N``). A leaf that a buffer tree spreads over the block, such as
+``core_reset``, is taken from the buffered copy whose driver stands nearest
+the changed registers, so that the long net keeps its wires. Each changed
+register input is moved to its new cone, and the gates that then drive
+nothing are removed, back to registers, macros and ports. The patch is
+applied only to the database of record-13, whose md5 sum make checks first.
+
+Each new cell is placed at the mean of the start cells that drive it and
+the changed registers that it feeds, and legalized with every start cell
+locked. Plain fillers come out first and
+are laid again at the end by flow/finish.tcl. The decaps fill most of the
+free sites, so they come out for the legalization and each goes back to
+its place, except where a new cell now stands. Only the nets whose pins
+changed lose their wires and are routed again, with the frozen ECO's
+routing script (flow/eco_route.tcl).
+
+Timing is then repaired one mode and corner a session, func and shift at
+SS and then FF, in two passes, as the timing ECO does (eco/flow/repair.tcl).
+Every start cell is dont_touch, so the repairs size only new cells and
+add buffers. Hold is repaired to the 7 ps margin of Timing margins, and
+the configuration holds the sign-off hold slack of each mode at SS and FF
+to that margin.
+
+Cell budget
+~~~~~~~~~~~
+
+The cones of the ten changed inputs hold 104 cells in the patched netlist.
+They bring their own copies of the address decode, the request gate, the
+reset buffering and the read multiplexer of bits 0 and 1, which the old
+logic shares with registers that stay, so the sweep removes only 40 gates
+(run eco1-1). The new register inputs have 22.8 ps or more of hold at FF,
+so they need no delay buffer. The rerouting around the patch moves a few
+clock arrivals by up to 1.6 ps (the input queue's macro clock in run
+eco1-1), and the 1.0.4 timing ECO left 476 endpoints within 2 ps above the
+7 ps margin at FF. In run eco1-1, 8 endpoints in func and 10 in shift fell
+under the margin, and each takes one delay buffer. The budget allows three
+times that, since each repair's own routing moves timing again, so the ECO
+may add at most 104 + 30 = 134 cells and remove at most the 40 gates of the
+old cones. No start cell may be moved or resized. Decaps and fillers are
+not counted: the sign-off command's placement comparison leaves them out,
+and the decaps under new cells (90 in run eco1-1) stay out.
+
+Untouched layers
+~~~~~~~~~~~~~~~~
+
+The new cells change the base layers, so release 1.1 needs a full mask set.
+On the metals, a leaf net of a cone is routed again whole, and the
+registers that the read multiplexer reads lie up to 110 um west of the
+register file, so their nets cross on M5 to M7. In run eco1-1 every metal
+and via layer from M1 to M7 carried changes (one via on M7, five shapes on
+M6), and the configuration holds no layer. A routing session that held
+every other net as a special net would keep the upper layers, and is not
+done here.
+
 Verification
 ------------
 
