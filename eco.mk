@@ -16,7 +16,7 @@ ECO_ENV = FLOW_BUILD=$(ECO_FLOW) THREADS=$(THREADS) LANES=$(LANES)
 ECO_OPENROAD = $(ECO_ENV) openroad -no_init -exit -threads $(THREADS)
 ECO_SIGNOFF_CONFIG = signoff/binner_eco1.toml
 
-.PHONY: eco1-synth eco1-cones eco1-patch eco1-final eco1-gds eco1-views eco1-checks eco1-signoff
+.PHONY: eco1-synth eco1-cones eco1-patch eco1-repair eco1-final eco1-gds eco1-views eco1-checks eco1-signoff
 
 # eco_stamp NAME, INPUTS, VARIABLES
 define eco_stamp
@@ -66,16 +66,28 @@ define eco1_repair
 	$(call eco1_route,repair_$(1)_$(2)_$(3),$(1),$(2),$(3))
 endef
 # The patch goes onto release 1.0.4's database exactly as released
-# (record-13), so the start is checked against its md5 sum first.
-$(eval $(call eco_stamp,patch,eco/flow/patch.tcl eco/flow/decaps.tcl eco/flow/repair.tcl eco/flow/frozen_except.py flow/eco_route.tcl flow/eco_census.tcl $(COMMON) $(CONSTRAINTS) $(ECO_START) $(ECO_CONES)/cones.tcl $(ECO_SIGNOFF_CONFIG),THREADS=$(THREADS)))
-$(ECO_FLOW)/11_eco.odb: $(ECO_STAMPS)/patch.md5
+# (record-13), so the start is checked against its md5 sum first. The
+# routed patch is kept as 11_patch, and the repairs start from a copy.
+$(eval $(call eco_stamp,patch,eco/flow/patch.tcl eco/flow/decaps.tcl eco/flow/frozen_except.py flow/eco_route.tcl flow/eco_census.tcl $(COMMON) $(CONSTRAINTS) $(ECO_START) $(ECO_CONES)/cones.tcl $(ECO_SIGNOFF_CONFIG),THREADS=$(THREADS)))
+$(ECO_FLOW)/11_patch.odb: $(ECO_STAMPS)/patch.md5
 	@mkdir -p $(ECO_LOGS)
 	@date +%s > $(ECO_LOGS)/patch.start
 	md5sum --quiet -c $(ECO_PATCHES)/release.md5
-	rm -rf $(ECO_REPORTS)/patch $(ECO_REPORTS)/eco $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef
+	rm -rf $(ECO_REPORTS)/patch $(ECO_REPORTS)/eco $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_eco.spef $(ECO_FLOW)/11_eco_retry.txt
 	ECO_START=$(ECO_START) ECO_CONES=$(ECO_CONES)/cones.tcl $(ECO_OPENROAD) eco/flow/patch.tcl > $(ECO_LOGS)/patch.log 2>&1 || (tail -20 $(ECO_LOGS)/patch.log; exit 1)
 	python3 eco/flow/frozen_except.py $(ECO_REPORTS)/patch/changes.txt $(ECO_SIGNOFF_CONFIG)
 	$(call eco1_route,patch,func,slow,0)
+	cp $(ECO_FLOW)/11_eco.spef $(ECO_FLOW)/11_patch.spef
+	cp $(ECO_FLOW)/11_eco.odb $(ECO_FLOW)/11_patch.odb
+	@echo "patch $$(( $$(date +%s) - $$(cat $(ECO_LOGS)/patch.start) )) s" >> $(ECO_LOGS)/runtimes.txt
+$(ECO_FLOW)/11_patch.spef: $(ECO_FLOW)/11_patch.odb
+
+$(eval $(call eco_stamp,repair,eco/flow/repair.tcl eco/flow/decaps.tcl flow/eco_route.tcl flow/eco_census.tcl $(COMMON) $(CONSTRAINTS) $(ECO_FLOW)/11_patch.odb $(ECO_FLOW)/11_patch.spef,THREADS=$(THREADS)))
+$(ECO_FLOW)/11_eco.odb: $(ECO_STAMPS)/repair.md5
+	@date +%s > $(ECO_LOGS)/repair.start
+	rm -f $(ECO_REPORTS)/eco/repair_* $(ECO_FLOW)/11_eco_retry.txt
+	cp $(ECO_FLOW)/11_patch.spef $(ECO_FLOW)/11_eco.spef
+	cp $(ECO_FLOW)/11_patch.odb $(ECO_FLOW)/11_eco.odb
 	$(call eco1_repair,func,slow,1)
 	$(call eco1_repair,func,fast,1)
 	$(call eco1_repair,shift,slow,1)
@@ -84,7 +96,7 @@ $(ECO_FLOW)/11_eco.odb: $(ECO_STAMPS)/patch.md5
 	$(call eco1_repair,func,fast,2)
 	$(call eco1_repair,shift,slow,2)
 	$(call eco1_repair,shift,fast,2)
-	@echo "patch $$(( $$(date +%s) - $$(cat $(ECO_LOGS)/patch.start) )) s" >> $(ECO_LOGS)/runtimes.txt
+	@echo "repair $$(( $$(date +%s) - $$(cat $(ECO_LOGS)/repair.start) )) s" >> $(ECO_LOGS)/runtimes.txt
 $(ECO_FLOW)/11_eco.spef: $(ECO_FLOW)/11_eco.odb
 
 # fill, final database and timing summary, GDS and views with the frozen scripts
@@ -111,7 +123,8 @@ $(ECO_VIEWS)/binner.lef: $(ECO_STAMPS)/views.md5
 
 eco1-synth: $(ECO_FLOW)/synth/binner.v
 eco1-cones: $(ECO_CONES)/cones.tcl
-eco1-patch: $(ECO_FLOW)/11_eco.odb
+eco1-patch: $(ECO_FLOW)/11_patch.odb
+eco1-repair: $(ECO_FLOW)/11_eco.odb
 eco1-final: $(ECO_FINAL)/binner.odb
 eco1-gds: $(ECO_FINAL)/binner.gds
 eco1-views: $(ECO_VIEWS)/binner.lef $(ECO_FINAL)/binner.gds

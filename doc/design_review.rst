@@ -119,3 +119,63 @@ F6     Data flow, clock pin and drop: front end    marginal  None beyond F3 to F
        centroid, drop 2.59% and 2.65% at
        placement against 3%.
 =====  ==========================================  ========  =================================================  ==================================
+
+Release 1.1 ECO
+---------------
+
+The plan of the counter-clear ECO (Release 1.1 ECO in the specification)
+was read against the requirements by a reviewer who had no part in it,
+with the patch applied to a copy of the routed database. The findings are
+E1 to E13, most serious first.
+
+=====  ==========================================  ========  =================================================  ==================================
+Id     Finding                                     Severity  Fix                                                Covered by
+=====  ==========================================  ========  =================================================  ==================================
+E1     The ECO's routing changes nets whose pins   serious   From the final database and with leaf nets taken   The frozen check's layer items
+       did not change and reaches M6, M7 and V6,             from the nearest buffered copy, the rerouted nets  on the ECO (record-14), and
+       so the planned untouched layers do not                fell from 1,363 to 240 and M7 to one via. The      run eco1-1
+       hold.                                                 layers were measured, and the configuration
+                                                             holds none. A held-net route is not done.
+E2     dont_touch given to ``get_cells`` as a      serious   Start cells are held on the database objects,      The count in each repair summary;
+       list of bracketed names misses 7,691                  and the session stops unless every start cell is   the frozen check's
+       start cells, so repairs could buffer or               held. Resizes and removals of start cells stop     ``cells_resized`` and
+       swap pins of registers.                               the session too.                                   ``cells_moved`` goals (record-14)
+E3     The configuration was not runnable: no      serious   The design file, the removed gates with their      ``signoff run`` on the ECO
+       design file, no ``except`` for the 40 old             cone, the goals, the make rules and the own        (record-14)
+       cone gates, no goals, no make rules for               checks on the ECO are in.
+       the own checks.
+E4     The start is whatever make rebuilds, which  serious   make checks the start database against the md5     The check in ``make eco1-patch``,
+       may differ from the released database.                sum of record-13's final database before the       seen to fail on a wrong sum
+                                                             patch.                                             (run eco1-1)
+E5     The 7 ps hold margin is not enforced, and   serious   The configuration holds the hold slack of each     The goals of the ECO's
+       a shift session at FF stops when the SS               mode at SS and FF to 7 ps. Every SS session        configuration (record-14)
+       session had nothing to fix, since only                writes the setup guard before it can exit.
+       routing wrote the setup guard.
+E6     New cells start next to the driver of a     moderate  Each cell starts at the mean of its start          Slew in the patch routing's
+       long leaf net, 106 um from their loads,               drivers and the changed registers that it feeds.   summary, sign-off ``electrical``
+       and break the slew limit.                                                                                (record-14)
+E7     The cones copy shared decode and read       moderate  Kept: the copy is what synthesis of the new RTL    The cell goals (record-14)
+       multiplexer logic, 104 cells for 40                   gives, and reuse of inner points was not tried.
+       removed, and load long start nets.                    The budget counts the 104, and leaves come from
+                                                             nearby buffered copies.
+E8     The cell budget had no measured basis.      moderate  It now counts the cones, the measured hold         The ``cells_added`` goal
+                                                             endpoints that the rerouting pushes under the      (record-14)
+                                                             margin, and an allowance of three times those.
+E9     The changed-register search is not          moderate  make fails unless both views have the same         The check in ``make eco1-cones``,
+       checked: a register that the new                      register, clock gate and macro pins.               seen to fail on a renamed register
+       synthesis renames would be skipped.                                                                      (run eco1-1)
+E10    The sweep would remove a cell with two      minor     A cell with any loaded output stays. Port leaves   None on this netlist, which has no
+       outputs if one was dead, and a port leaf              take the port buffer's output, the nearest         multi-output cell and no port leaf
+       would load the port ahead of its buffer.              buffered copy.
+E11    The testbench must check each clear case,   serious   The patched testbench checks every clear case      ``test=registers``,
+       bits 0 and 1 of every register, and that              from the ports by replays, and the ID in three     ``test=workload``,
+       other writes clear no counter.                        runs. The register reads of 1.0.4's                ``test=cfg_reset``,
+                                                             ``test=registers`` stay. No case was added for     ``test=core_reset``, gate-level
+                                                             writes elsewhere leaving the counters (open).      runs on the ECO netlist
+E12    Decaps under new cells go, which changes    minor     Kept. Sign-off's placement comparison leaves       Sign-off ``ir`` on the ECO
+       the decap and drop figures.                           decaps and fillers out, and the drop is measured   (record-14)
+                                                             again.
+E13    The new cells change the base layers, so    moderate  Stated in the specification and the integration    None: a statement for the chip
+       the chip needs a full mask set.                       notes.
+=====  ==========================================  ========  =================================================  ==================================
+

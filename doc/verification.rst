@@ -537,6 +537,132 @@ branches (352 of 354), against 90% each. Its list of what was not reached
 holds the ``else if (marker_send)`` arm at ``frame_control.sv`` line 185 and
 the ``default`` item of the ``case`` at line 220 (with line 221).
 
+Release 1.1: clearing writes of the counters
+--------------------------------------------
+
+From release 1.1 a write to ``FRAME_COUNT``, ``ENTRY_COUNT``, ``DROP_COUNT``
+or ``PRIM_COUNT`` sets the counter to the events of the cycle in which the
+write takes effect, so no event is lost or counted twice across a clear. The
+outcome therefore depends on the exact ``clk`` cycle of the write, which is
+not visible at the ports. The testbench finds it by replaying one stimulus
+several times from the same state. Each replay starts with a core reset, the
+register set-up and ``START``, and then an anchor: a ``cfg_clk`` edge, and
+the ``clk`` cycle a chosen offset of cycles after it. Every vertex, stall
+pattern and register port reset of the replay is placed on cycles and edges
+counted from the anchor, and every counter request is raised at its own
+``cfg_clk`` edge after the anchor.
+
+The design is cycle-deterministic in simulation, and a read and a write
+raised at the same ``cfg_clk`` edge from the same state pass the same
+synchronizers, so they take effect at the same ``clk`` edge *e*. A read
+returns the count before that edge, R(*e*). So a read replay gives R(*e*) at
+every request, and in a clearing replay with the same timing a later read of
+the same counter at edge *m* must return exactly R(*m*) - R(*e*), with both
+values taken from the read replay. At the end of a replay the model gives
+the totals, so the final reads expect the model's total less R(*e*) of the
+counter's last clear. In a replay at offset *d* - 1 the stream runs one cycle
+earlier than at *d*, while the requests stay on their edges, so its read is
+R(*e* + 1). The events in the cycle of a clear at offset *d* are the read at
+*d* - 1 less the read at *d*, and the testbench counts the clears by that
+number. The bench never learns the absolute cycle of the write. It only
+relies on the write and its read taking effect at the same edge.
+
+The testbench also checks its own replays. A timed request that finds the
+port still busy at its edge stops the run, and every timed request must see
+``cfg_ack`` as many ``cfg_clk`` edges after it is raised as the first one
+(or as the first one after a port reset, which takes two edges more). Reads
+in a read replay must lie between the model's count before and after their
+primitive, or between 0 and the replay's total. A failed replay showed that
+these checks are needed: with the vertex gap seed written at the anchor, the
+first beat's own draw overwrote it, the stream of each replay depended on
+the one before, and the final reads were 5 entries off. The seed is now set
+before the anchor.
+
+Each run below fails if a required case never happened.
+
+=================  ==========================================================  =====================
+Run                Clearing writes                                             Required
+=================  ==========================================================  =====================
+test=registers     with ``CAP`` 0 and three bins filled beforehand, one point  ``ENTRY_COUNT`` in
+                   each for 1 entry, 2 entries, 3 entries and a drop, 4        cycles of 1, 2, 3
+                   entries, 4 drops and 1 drop, one for a primitive, and a     and 4 entries,
+                   frame end. Read replays at offsets 0 to 8 and clearing      ``DROP_COUNT`` of 1
+                   replays at 1 to 8, each request read back 14 edges later    and 4 drops,
+                                                                               ``PRIM_COUNT`` and
+                                                                               ``FRAME_COUNT`` of 1
+test=workload      the sustained workload of 2,000 items with two frame ends,  ``ENTRY_COUNT`` in a
+                   a request to a random counter every 16 to 40 ``cfg_clk``    cycle with entries
+                   edges, half of them clearing writes in the clearing
+                   replay. Read replays at offsets 0 and 1, clearing replay
+                   at 1
+test=cfg_reset     four register port resets of five ``cfg_clk`` edges in      ``ENTRY_COUNT`` in a
+                   mid-traffic (random ``lw_ready`` stalls and vertex gaps,    cycle with entries
+                   ``CAP`` 2), each followed by a clearing write of another
+                   counter raised at the first edge after the reset and a
+                   read 20 edges later. Read replays at offsets 0 to 3,
+                   clearing replays at 1 to 3
+test=core_reset    a clearing write of ``ENTRY_COUNT`` raised in the first     none: no event can
+                   ``clk`` cycle after the release of a core reset in          fall in these cycles
+                   mid-traffic, and one of ``PRIM_COUNT`` raised just before
+                   ``rst_n`` falls for 100 edges, twice the time the port
+                   takes to acknowledge it, so that the core holds the
+                   request and serves it in the first cycle after the
+                   reset. All four counters read 0, and count exactly from
+                   the next ``START``
+=================  ==========================================================  =====================
+
+The leads of the directed points in ``test=registers`` were set from read
+replays over 60 offsets on this RTL, which met the appends at offset 22, the
+numbering at 36 and the frame end at 50. They put every event at offset 4,
+with room on both sides.
+
+In ``make eco1-bench-local`` on the 1.1 RTL (Verilator 5.046), the clearing
+writes of ``test=registers`` met these event counts:
+
+===============  =====================================
+Counter          Clearing writes by events in the cycle
+===============  =====================================
+``ENTRY_COUNT``  28 with none, and one each with 1, 2, 3 and 4
+``DROP_COUNT``   14 with none, one with 1 and one with 4
+``PRIM_COUNT``   7 with none, one with 1
+``FRAME_COUNT``  7 with none, one with 1
+===============  =====================================
+
+In ``test=workload`` the five random clears of ``ENTRY_COUNT`` fell in
+cycles of 2, 3, 3, 4 and 4 entries, and the 12 of ``PRIM_COUNT`` and
+``FRAME_COUNT`` in cycles with no event. In ``test=cfg_reset`` the clears
+of ``ENTRY_COUNT`` after a port reset met 1, 2 and 3 entries, and the
+others no event. ``ID`` is read as 0x4249_4E02 in ``test=registers``,
+``test=cfg_reset`` and ``test=mixed_random``.
+
+The same bench on the 1.0.4 RTL fails ``test=registers``,
+``test=cfg_reset`` and ``test=mixed_random`` on ``ID``
+(``make eco1-bench-old``), and ``test=workload`` on a clear:
+``read of 24: 00000201, expected 00000000 + 00000230 (slot 39) - 0000002c
+(slot 38) = 00000204``. With ``ID`` set aside, ``test=registers`` fails at
+the first clear in a cycle with an entry (``ENTRY_COUNT`` reads 0 where 1 is
+expected) and ``test=cfg_reset`` at its first clear in a cycle with entries.
+``test=core_reset`` passes on both, as it must.
+
+The twelve runs take 5.2 s together in ``make eco1-bench-local``, and
+``signoff run signoff/binner_eco1.toml --only design,bench,coverage,mutants``
+gives 3.2 s of RTL simulation, 99.78% of lines, 99.44% of branches, and 30 of
+30 and 20 of 20 mutants caught. Its draw holds no mutant of the clearing
+line in ``register_file``. Four made by hand there (bit 0, 1 or 2 of the
+events dropped, or one added) each fail ``test=registers`` and
+``test=workload``. Every run also passes from a random power-on state with
+seeds 4, 7 and 12.
+
+The clears of ``FRAME_COUNT`` and ``PRIM_COUNT`` in a cycle with an event
+are directed only (``test=registers``). A clearing write in the same cycle
+as both an entry and a drop is checked on ``ENTRY_COUNT`` alone, and no run
+clears a counter at its wrap.
+
+The patched testbench, its cases and model are built from
+eco/counter_clear/tb.patch into build/eco1 (``make eco1-sources``), and the
+release 1.1 sign-off configuration runs them on the patched RTL, its
+netlist and the ECO's routed netlist.
+
 What is not covered
 -------------------
 

@@ -82,41 +82,46 @@ if {$held_cells != [llength $frozen_cells]} {
   error "dont_touch on $held_cells of [llength $frozen_cells] start cells"
 }
 lappend summary "dont_touch on $held_cells start cells"
-set guarded_nets [guarded_nets $guarded]
-if {[llength $guarded_nets]} { set_dont_touch $guarded_nets }
 if {$pass == 1} {
+  set guarded_nets [guarded_nets $guarded]
+  if {[llength $guarded_nets]} { set_dont_touch $guarded_nets }
   repair_design
   repair_timing -setup -setup_margin 5 -verbose
-  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -verbose
-} else {
-  # hold buffers by hand on what the first pass left
-  set hold_buffer BUFx2_ASAP7_75t_R
-  set short {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
-      -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
-    set pin [get_property $path endpoint]
-    dict set short [get_full_name $pin] $pin
-  }
-  set index 0
-  dict for {name pin} $short {
-    if {$name in $guarded} {
-      lappend summary "hold at $name left short: setup slack at SS under 40 ps"
-      continue
-    }
-    set net [get_nets -of_objects $pin]
-    set setup [get_property $pin slack_max]
-    if {$setup < 40} {
-      lappend summary "hold at $name left short: setup slack $setup ps"
-      continue
-    }
-    insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
-      -buffer_name eco1_hold_${label}_$index -net_name eco1_hold_net_${label}_$index
-    lappend summary "hold buffer eco1_hold_${label}_$index at $name"
-    incr index
-  }
+  if {[llength $guarded_nets]} { unset_dont_touch $guarded_nets }
 }
+
+# A buffer ahead of a load rewires the load's pin, which dont_touch on the
+# load refuses, so the start cells are released for the hand buffers.
 foreach inst $frozen_cells { $inst setDoNotTouch 0 }
-if {[llength $guarded_nets]} { unset_dont_touch $guarded_nets }
+
+# hold buffers by hand
+# repair_timing -hold puts its buffer at the driver, and stops with
+# RSZ-3009 when the driver is a start cell (run eco1-1). Each pin short of
+# the margin gets a delay buffer of its own ahead of it instead, unless its
+# setup slack at SS cannot take one.
+set hold_buffer BUFx2_ASAP7_75t_R
+set short {}
+foreach path [find_timing_paths -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max $hold_margin -sort_by_slack] {
+  set pin [get_property $path endpoint]
+  dict set short [get_full_name $pin] $pin
+}
+set index 0
+dict for {name pin} $short {
+  if {$name in $guarded} {
+    lappend summary "hold at $name left short: setup slack at SS under 40 ps"
+    continue
+  }
+  if {$corner eq "slow" && [get_property $pin slack_max] < 40} {
+    lappend summary "hold at $name left short: setup slack [get_property $pin slack_max] ps"
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  insert_buffer -buffer_cell $hold_buffer -net [get_full_name $net] -load_pins [list $pin] \
+    -buffer_name eco1_hold_${label}_$index -net_name eco1_hold_net_${label}_$index
+  lappend summary "hold buffer eco1_hold_${label}_$index at $name"
+  incr index
+}
 
 # changed cells
 set added {}
@@ -162,7 +167,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set dropped [decaps_back $decaps [concat $added $resized] $build_dir/reports/patch/decaps_removed.txt]
+set dropped [decaps_back $decaps [concat $added $resized] $reports/repair_decaps_removed.txt]
 lappend summary "decaps removed under new cells $dropped"
 check_placement -verbose
 global_connect
