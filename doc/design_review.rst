@@ -151,9 +151,11 @@ E5     The 7 ps hold margin is not enforced, and   serious   The configuration h
        a shift session at FF stops when the SS               mode at SS and FF to 7 ps. Every SS session        configuration (record-14)
        session had nothing to fix, since only                writes the setup guard before it can exit.
        routing wrote the setup guard.
-E6     New cells start next to the driver of a     moderate  Each cell starts at the mean of its start          Slew in the patch routing's
-       long leaf net, 106 um from their loads,               drivers and the changed registers that it feeds.   summary, sign-off ``electrical``
-       and break the slew limit.                                                                                (record-14)
+E6     New cells start next to the driver of a     moderate  Leaf nets now come from the nearest buffered       Slew in the patch routing's
+       long leaf net, 106 um from their loads,               copy. Starting each cell at the mean of its start  summary, sign-off ``electrical``
+       and break the slew limit.                             drivers and the registers it feeds was tried and   (record-14)
+                                                             gave 16 slew violations at SS against 1, so the
+                                                             mean of the placed pins stays.
 E7     The cones copy shared decode and read       moderate  Kept: the copy is what synthesis of the new RTL    The cell goals (record-14)
        multiplexer logic, 104 cells for 40                   gives, and reuse of inner points was not tried.
        removed, and load long start nets.                    The budget counts the 104, and leaves come from

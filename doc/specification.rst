@@ -564,9 +564,8 @@ register input is moved to its new cone, and the gates that then drive
 nothing are removed, back to registers, macros and ports. The patch is
 applied only to the database of record-13, whose md5 sum make checks first.
 
-Each new cell is placed at the mean of the start cells that drive it and
-the changed registers that it feeds, and legalized with every start cell
-locked. Plain fillers come out first and
+Each new cell is placed at the mean of the placed pins of its nets, in
+cone order, and legalized with every start cell locked. Plain fillers come out first and
 are laid again at the end by flow/finish.tcl. The decaps fill most of the
 free sites, so they come out for the legalization and each goes back to
 its place, except where a new cell now stands. Only the nets whose pins

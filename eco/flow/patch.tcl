@@ -202,53 +202,30 @@ foreach entry $old_nets {
 }
 
 # placement of the new cells
-# Each starts at the mean of the start cells that drive its inputs and of
-# the changed registers that its output reaches through the cone, and is
-# legalized with every start cell locked, so that only the new cells move.
-# The other loads of a leaf net are left out, since a buffer tree's loads
-# can lie across the block.
-set new_cells {}
-foreach inst $added { dict set new_cells [$inst getName] 1 }
+# Each starts at the mean of the placed pins of its nets, in cone order, and
+# is legalized with every start cell locked, so that only the new cells
+# move. Starting each at the mean of its start drivers and the changed
+# registers that it feeds instead gave 16 slew violations at SS against 1,
+# and 27.9 ps of setup against 30.4 ps (run record-14's first try).
 foreach inst $added {
-  set points {}
+  set x 0
+  set y 0
+  set count 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     foreach other [$net getITerms] {
-      if {[$other isOutputSignal] && ![dict exists $new_cells [[$other getInst] getName]]} {
-        lappend points [[$other getInst] getLocation]
+      set other_inst [$other getInst]
+      if {[$other_inst getPlacementStatus] in {PLACED LOCKED FIRM COVER}} {
+        lassign [$other_inst getLocation] other_x other_y
+        incr x $other_x
+        incr y $other_y
+        incr count
       }
     }
   }
-  set queue [list $inst]
-  set seen [dict create [$inst getName] 1]
-  while {[llength $queue]} {
-    set queue [lassign $queue current]
-    foreach iterm [$current getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
-      foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set load_inst [$load getInst]
-        if {[dict exists $new_cells [$load_inst getName]]} {
-          if {![dict exists $seen [$load_inst getName]]} {
-            dict set seen [$load_inst getName] 1
-            lappend queue $load_inst
-          }
-        } else {
-          lappend points [$load_inst getLocation]
-        }
-      }
-    }
-  }
-  if {[llength $points]} {
-    set x 0
-    set y 0
-    foreach point $points {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    $inst setLocation [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+  if {$count} {
+    $inst setLocation [expr {$x / $count}] [expr {$y / $count}]
   } else {
     $inst setLocation $root_x $root_y
   }

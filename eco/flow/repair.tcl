@@ -85,7 +85,12 @@ lappend summary "dont_touch on $held_cells start cells"
 if {$pass == 1} {
   set guarded_nets [guarded_nets $guarded]
   if {[llength $guarded_nets]} { set_dont_touch $guarded_nets }
-  repair_design
+  # repair_design stops (RSZ-3006) where it would buffer a net with a
+  # start cell among its loads, so a stop is written down and the session
+  # goes on to the setup and hold repairs.
+  if {[catch {repair_design} message]} {
+    lappend summary "repair_design stopped: $message"
+  }
   repair_timing -setup -setup_margin 5 -verbose
   if {[llength $guarded_nets]} { unset_dont_touch $guarded_nets }
 }
