@@ -14,3 +14,18 @@ binner,setup_slack_ns,0.029996
 binner,synth_cells,42225
 binner,timed_endpoints,32716
 binner,wire_length_um,385394
+binner-eco1,bench_groups_per_kcycle,969
+binner-eco1,bench_latency_cycles,19
+binner-eco1,cell_area_um2,6924.03
+binner-eco1,core_area_um2,41262.6
+binner-eco1,die_area_um2,43147.5
+binner-eco1,excepted_endpoints,1236
+binner-eco1,exceptions,14
+binner-eco1,hold_slack_ns,0.007014
+binner-eco1,max_delays_ns,1
+binner-eco1,period_ns,1
+binner-eco1,power_mw,129.897
+binner-eco1,setup_slack_ns,0.030373
+binner-eco1,synth_cells,42084
+binner-eco1,timed_endpoints,32716
+binner-eco1,wire_length_um,385976
