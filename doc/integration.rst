@@ -38,6 +38,24 @@ views-4, which wrote the views with the derates on every load of the
 clock-to-output tables, from a clean build of commit 58f228b (see Using the
 Liberty views).
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.4 with one change of function, made as an ECO
+on its layout. A write to ``FRAME_COUNT``, ``ENTRY_COUNT``, ``DROP_COUNT``
+or ``PRIM_COUNT`` sets the counter to the events of the cycle in which the
+write takes effect, and ``ID`` reads 0x4249_4E02, so software can tell the
+two apart. Ports, pins, the outline, the clock tree, the placement of every
+1.0.4 cell, the port budgets and the constraints are those of release
+1.0.4. The ECO adds 115 cells and removes 40 (Release 1.1 ECO
+in the Binner specification), so the base layers change and the chip needs
+a full mask set for the block. Its views come from ``make eco1-views`` in
+build/eco1/flow/views and replace 1.0.4's as a whole. The figures below
+are release 1.0.4's. Those of release 1.1 are in run record-14, and its
+timing differs from them by less than 1.2 ps: setup +30.4 ps against +30.0 ps
+at SS, hold +7.0 ps at FF in both modes, and shift hold +8.9 ps at SS
+against +7.8 ps.
+
 Outline
 -------
 

@@ -96,6 +96,20 @@ record-13  9a01f81  make signoff from    +30.0     0.0        +7.0      0       
                     (SIGNOFF PASS),
                     release 1.0.4,
                     repeats record-12
+views-4    58f228b  Liberty views with   n/a       n/a        n/a       n/a       n/a    n/a         n/a        n/a
+                    the derate at every
+                    load, from rec14's
+                    final database
+eco1-1     (none)   counter-clear ECO    +30.4     0.0        +5.7      n/a       0      41,263      n/a        n/a
+                    trials on copies of
+                    1.0.4's databases,
+                    before repair
+record-14  e02943b  make signoff from    +30.4     0.0        +7.0      0         0      41,263      n/a        3,218
+                    a clean checkout,                                                                           + 9
+                    then the ECO
+                    (SIGNOFF PASS with
+                    --release), release
+                    1.1
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register
@@ -115,6 +129,12 @@ For eco-1 and record-7 to record-13, WNS and hold are the sign-off command's
 corners), DRC is the deck's count and skew is read on the extracted final
 database. record-5's DRC is the router's count of markers left in the ECO,
 and so is eco-2's, whose figures are the ECO's own after its last routing.
+eco1-1's figures are trial A's after the patch's routing, before any
+repair (hold at FF, func). record-14's are the sign-off command's on the
+ECO's final database, and its hold buffers are record-13's and the nine
+that the ECO added. Its ``make signoff`` ran 1.0.4 from a fresh clone of
+58f228b and the ECO after ``git pull`` to the release commit's files
+(record-14.rst).
 eco-3's figures come from its final summary, timed one corner a session as
 sign-off times them. Its ECO added 604 cells to record-11's routed design,
 against 280 in record-11.

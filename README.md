@@ -8,14 +8,41 @@ covered 32x32 tile to that tile's bin list, writing the lists out on a
 ASAP7 stack (M1 to M7) at 1.0 GHz, with 19 SRAM macros, on a die of
 293.76 x 146.88 um.
 
-![routed layout](runs/record-13/route.png)
+![routed layout](runs/record-14/route.png)
 
-The routed block of run record-13 (signal layers M2 to M4): the 16 bank
+The routed block of release 1.1 (run record-14, signal layers M2 to M4): the 16 bank
 macros in two rows along the north and south edges, the input queue in the
 north-west corner, the output queue pair in the east, and the logic in the
 band between the rows.
 
+## Release 1.1
+
+Release 1.1 changes one function: a write to `FRAME_COUNT`, `ENTRY_COUNT`,
+`DROP_COUNT` or `PRIM_COUNT` now sets the counter to the events of the
+cycle in which the write takes effect, so no event is lost or counted
+twice across a clear, and `ID` reads 0x4249_4E02. Release 1.0.4 is frozen
+at the chip, so the change is a functional ECO on its final routed
+database (Release 1.1 ECO in the specification). The frozen RTL,
+testbench and flow still build release 1.0.4 exactly, byte for byte as in
+record-13, and `make signoff` signs it off and then builds and signs off
+the ECO under build/eco1.
+
+| ECO target | Goal | Measured | Run |
+|---|---|---|---|
+| Changed register inputs | found by equiv on both netlists | 10 (the counters' low bits, `read_data[1:0]`) | record-14 |
+| Start cells moved or resized | none | 0 moved, 0 resized | record-14 |
+| Cells added | at most 134 (104 of the cones, 30 for hold) | 115: 104 of the cones, 9 hold buffers and 2 from the slew repair | record-14 |
+| Cells removed | at most the 40 gates of the old cones, each listed | 40, each listed under `except` | record-14 |
+| Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | record-14 |
+| Hold at SS and FF | 7 ps, both modes | func +20.1 ps SS, +7.0 ps FF; shift +8.9 ps SS, +7.0 ps FF | record-14 |
+| Setup at SS | met | +30.4 ps (func), +363.8 ps (shift) | record-14 |
+| Nets rerouted | only what the patch touches | 267 nets, and every metal layer carries some change | record-14 |
+| Every limit of the block | as for 1.0.4 | SIGNOFF PASS with the release bars, 29 checks | record-14 |
+
 ## Targets
+
+The targets of release 1.0.4 are below. Run record-14 rebuilt its database
+with the same md5 sum as record-13's and signed it off again.
 
 Figures from run record-13: `make signoff` in a fresh clone of commit
 9a01f81 with an empty build folder. It gave **SIGNOFF PASS** (29 checks
@@ -37,7 +64,7 @@ passed, 5 not applicable) and every own script passed.
 | Vt mix | SLVT at most 25% of cells | 0% | record-13 |
 | Layers | M1 to M7, nothing above | no net above M7 | record-13 |
 | DRC, LVS | the kit's deck, no class beyond a stock block's | 0 and 0 | record-13 |
-| Liberty views (own goal) | setup and hold at the pins within 5 ps of the flat block with its 5% derate | within 0.34 ps at SS, TT and FF | record-13 |
+| Liberty views (own goal) | setup and hold at the pins within 5 ps of the flat block with its 5% derate, at the SDC load and at the table's largest load | within 0.34 ps at the SDC load (record-13), within 0.79 ps at the largest load with the views that carry the derate at every load | record-14 |
 | Flow timing (own goal) | final summary and ECO within 1 ps of sign-off, worst setup and hold of each mode and corner | within 0.1 ps | record-13 |
 | Outline | 2:1, fixed at RTL freeze from 53% utilization | die 293.76 x 146.88 um, core 289.44 x 142.56 um | record-13 |
 | Edges | vertex west, list writes east, register port and clocks north | placed so, held by the LEF check on the final design (and by the floorplan check on the placed design in CI) | record-13 |
@@ -74,9 +101,11 @@ record-12 and record-13, two fresh clones of the same flow up to the
 views, gave the same databases, SPEF, GDS and hand-off SDCs, and only the
 Liberty views differ, which record-12 still wrote nominal
 (runs/record-13/repeat.txt). `signoff/pending` is
-empty. CI (`.ci/run`) on a fresh clone of commit d76dbaa with an empty
-`HOME` passed its five steps in 609 s (9a01f81: 992 s, on a machine busy
-with two flow runs).
+empty. CI (`.ci/run`) on a fresh clone of commit e6e0a19 with an empty
+`HOME` passed its six steps in 697 s, the release 1.1 testbench with its
+coverage and mutants among them, on a machine busy with two flow runs.
+The floorplan check in CI holds the placed utilization within 1 point of
+53% and is seen failing on placed designs 2 points above and below.
 
 Open:
 
@@ -90,10 +119,21 @@ Open:
 - Not measured: dynamic drop, and the decap cells' leakage, which the
   kit's Liberty views do not hold. Every figure that rests on the fakeram
   macros is an estimate, since their timing view is typical only.
-- The Liberty views carry the block's variation as a constant shift over
-  each table, exact at the block's 4 fF output load. At a much larger chip
-  load the output's last stage is carried without its derate (about 11 ps
-  at 92 fF on `lw_valid` at SS, run views-3).
+- The ECO's new cells change the base layers, so release 1.1 needs a full
+  mask set, and its rerouted nets reach every metal up to M7 (one via on
+  M7, run eco1-1), so the ECO's configuration holds no layer. A routing
+  session that holds every other net as a special net was not tried.
+- The ECO copies the patched netlist's cones whole, with their own address
+  decode and read multiplexer: 104 cells for 40 removed. Reuse of logic
+  that equiv proves equal was not tried.
+- The patched testbench has no case in which a write to another address
+  meets a counter event. The clears of `FRAME_COUNT` and `PRIM_COUNT` in
+  a cycle with an event are directed only, and no run clears a counter at
+  its wrap.
+- The view check samples eight outputs at the SDC load and the table's
+  largest load; loads between table columns are not checked. Record-13's
+  views (release 1.0.4 as released) carry one shift per table, which reads
+  up to 10.8 ps too much setup at 92 fF (run views-4).
 - `optimize_mirroring` gave different results from run to run when it ran
   at the end of the clock tree stage's session. It now runs on a freshly
   read database, where it repeats, but the cause inside the tool was not
@@ -110,6 +150,17 @@ Open:
   against 1,573 s in record-11.
 
 ## Releases
+
+Release 1.1 is commit e02943b, release 1.0.4 with the counter-clear ECO.
+In run record-14, a fresh clone with an empty build folder built and signed
+off release 1.0.4 byte for byte as record-13, and the ECO on its database
+gave SIGNOFF PASS with the release bars
+(`signoff run signoff/binner_eco1.toml --release`,
+runs/record-14/release_eco1.txt) after `--record` had written the ECO's
+rows of runs/signoff.csv, with every own check passing on the ECO's
+database. The ECO's first plain sign-off run failed only the record check,
+since those rows did not exist yet. The ECO's views are in
+build/eco1/flow/views.
 
 Release 1.0.4 is commit 9a01f81. From a fresh clone of it with an empty
 build folder (run record-13), `make signoff` gave SIGNOFF PASS with every
@@ -179,7 +230,10 @@ package that the project needs was served, so nothing stands in for another.
 | `make checks` | the project's own sign-off scripts: scan shift simulation through every chain, the four-state reset simulation, the targets that `signoff` does not measure, and the checks of the hand-off views |
 | `make outline` | the core and die outline for 53% utilization, from the placed netlist |
 | `make checks-selftest` | shows each own script failing on a bad input |
-| `make signoff` | the whole flow to GDS and views, the testbench, the clock and decap reports, `signoff run` and `make checks` |
+| `make signoff` | release 1.0.4 (`make signoff-1.0.4`: the whole flow to GDS and views, the testbench, the clock and decap reports, `signoff run` and `make checks`) and then the release 1.1 ECO (`make eco1-signoff`) |
+| `make eco1-sources`, `make eco1-bench-local`, `make eco1-bench-old` | the patched RTL, testbench, cases and checks under build/eco1; the patched testbench on the patched RTL, and on the 1.0.4 RTL, where it must fail |
+| `make eco1-synth`, `make eco1-cones`, `make eco1-patch`, `make eco1-repair`, `make eco1-final`, `make eco1-views` | the ECO stages: the patched RTL's synthesis, the changed registers and their cones, the patch on release 1.0.4's final database and its routing, the timing repair, fill and final database, the views |
+| `make eco1-checks`, `make eco1-signoff` | the own checks on the ECO's database, and `signoff run signoff/binner_eco1.toml` with them |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
