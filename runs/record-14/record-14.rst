@@ -47,8 +47,11 @@ runs/signoff.csv had no row for binner-eco1 yet::
   SIGNOFF FAIL binner-eco1 (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
 
 ``signoff run signoff/binner_eco1.toml --record`` on the same build gave
-SIGNOFF PASS and wrote the rows, which commit e02943b holds. The release
-run on that commit is in release_eco1.txt.
+SIGNOFF PASS and wrote the rows, which commit e02943b holds. On that
+commit, ``signoff run signoff/binner_eco1.toml --release`` gave SIGNOFF
+PASS with 30 checks, record among them (release_eco1.txt), and
+``signoff run signoff/binner.toml --release`` gave SIGNOFF PASS for 1.0.4
+with its new views (release_1.0.4.txt).
 
 The repairs added two buffers for a slew miss at SS on a new net (func),
 eight hold buffers at FF in func, five of them ahead of the input queue
