@@ -36,8 +36,8 @@ the ECO under build/eco1.
 | Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | record-14 |
 | Hold at SS and FF | 7 ps, both modes | func +20.1 ps SS, +7.0 ps FF; shift +8.9 ps SS, +7.0 ps FF | record-14 |
 | Setup at SS | met | +30.4 ps (func), +363.8 ps (shift) | record-14 |
-| Nets rerouted | only what the patch touches | 267 nets, and every metal layer carries some change | record-14 |
-| Every limit of the block | as for 1.0.4 | SIGNOFF PASS with the release bars, 29 checks | record-14 |
+| Nets rerouted | only what the patch touches | 267 nets; the same patch in run eco1-1 changed every metal layer (one via on M7) | record-14, eco1-1 |
+| Every limit of the block | as for 1.0.4 | SIGNOFF PASS with the release bars, 30 checks | record-14 |
 
 ## Targets
 
