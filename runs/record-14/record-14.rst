@@ -51,7 +51,10 @@ SIGNOFF PASS and wrote the rows, which commit e02943b holds. On that
 commit, ``signoff run signoff/binner_eco1.toml --release`` gave SIGNOFF
 PASS with 30 checks, record among them (release_eco1.txt), and
 ``signoff run signoff/binner.toml --release`` gave SIGNOFF PASS for 1.0.4
-with its new views (release_1.0.4.txt).
+with its new views (release_1.0.4.txt). After that, ``make eco1-signoff``
+on commit f07e6f3 in the same build gave SIGNOFF PASS (30 checks) and
+every own check, and exited 0 in 1240 s, since every stage was up to date
+(excerpt_eco1_final.txt).
 
 The repairs added two buffers for a slew miss at SS on a new net (func),
 eight hold buffers at FF in func, five of them ahead of the input queue

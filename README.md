@@ -101,9 +101,10 @@ record-12 and record-13, two fresh clones of the same flow up to the
 views, gave the same databases, SPEF, GDS and hand-off SDCs, and only the
 Liberty views differ, which record-12 still wrote nominal
 (runs/record-13/repeat.txt). `signoff/pending` is
-empty. CI (`.ci/run`) on a fresh clone of commit e6e0a19 with an empty
-`HOME` passed its six steps in 697 s, the release 1.1 testbench with its
-coverage and mutants among them, on a machine busy with two flow runs.
+empty. CI (`.ci/run`) on a fresh clone of commit f07e6f3 with an empty
+`HOME` passed its six steps in 753 s, the release 1.1 testbench with its
+coverage and mutants among them, on a machine busy with a sign-off run
+(e6e0a19: 697 s).
 The floorplan check in CI holds the placed utilization within 1 point of
 53% and is seen failing on placed designs 2 points above and below.
 
@@ -159,7 +160,9 @@ gave SIGNOFF PASS with the release bars
 runs/record-14/release_eco1.txt) after `--record` had written the ECO's
 rows of runs/signoff.csv, with every own check passing on the ECO's
 database. The ECO's first plain sign-off run failed only the record check,
-since those rows did not exist yet. The ECO's views are in
+since those rows did not exist yet, and `make eco1-signoff` on the same
+build after they were committed passed with every own check
+(runs/record-14/excerpt_eco1_final.txt). The ECO's views are in
 build/eco1/flow/views.
 
 Release 1.0.4 is commit 9a01f81. From a fresh clone of it with an empty
