@@ -14,6 +14,7 @@ include checks.mk
 include route.mk
 include eco/bench.mk
 include eco.mk
+include fast.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module binner $(BENCH_RTL) tb/models/*.sv $(BENCH_CELLS)
