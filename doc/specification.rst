@@ -610,6 +610,252 @@ M6), and the configuration holds no layer. A routing session that held
 every other net as a special net would keep the upper layers, and is not
 done here.
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+Release 1.2 adds a speed grade of release 1.1, binner_fast, whose ``clk``
+runs at 909 ps (1.1 GHz) at SS, 0.63 V, 100 C with 5% on-chip variation.
+It is the release 1.1 RTL unchanged, in the released outline of
+293.76 x 146.88 um with the same pins in the same order. Every other target
+is release 1.1's, with the port budgets kept in nanoseconds, since the
+wires to the neighbours do not get faster. The one change besides the
+period is the static drop, which is judged with the macros' power scaled
+with the clock, 3.3 mW for each 256x64 and 5.5 mW for each 256x128. The
+grade's configuration (binner_fast) holds these limits.
+
+The grade is built under build/fast by the frozen stage scripts, which read
+the grade's settings (fast/flow/grade.tcl) and constraints
+(fast/constraints/) in place of release 1.1's. SLVT stays in the dont-use
+list of every frozen stage. Only the grade's own Vt-swap stage
+(fast/flow/vt_swap.tcl) places it, after detailed routing, and a recovery
+stage at the end swaps it back to LVT where the slack allows (run fast-1).
+This section is the plan for that flow and was written before its first
+routed run. Figures marked as estimates rest on scaling or on the macros'
+typical view.
+
+Where the 91 ps go
+~~~~~~~~~~~~~~~~~~
+
+Shortening the period from 1,000 to 909 ps takes 91 ps from every
+functional setup check. Port paths lose it too, because their budgets stay
+in nanoseconds, and so do the crossings, whose maximum delay is one core
+period. A path of release 1.1 therefore fails at 909 ps exactly when it had
+less than 91 ps of slack at 1.0 GHz. Release 1.1 signed off with +30.4 ps
+(record-14) and 1.0.4 with +30.0 ps (record-13).
+
+We timed release 1.1's final database from record-14 again at SS with its
+SPEF and the grade's constraints, leaving the database unchanged. It reads
+-60.6 ps of WNS and -4,775.9 ps of TNS over 297 failing endpoints. 1.0.4's
+database, which has record-13's md5 sum, gives -61.0 ps and -4,676.6 ps,
+with every class below within 3.0 ps. The grade's synthesis gives release
+1.1's netlist byte for byte (run fast-1), so these classes are the grade's.
+The slack at 1.0 GHz in the table is the figure at 909 ps plus 91 ps.
+
+========================  ==========  ==========  ===========  ==========  ===========================
+Path class                1.0 GHz,    909 ps,     Endpoints    909 ps,     Closed by
+                          record-14   record-14   under 0 /    fast-1
+                          (ps)        (ps)        under 20 ps  placement
+                                                               (ps)
+========================  ==========  ==========  ===========  ==========  ===========================
+crossbar broadcast gate   +30.4       -60.6       1 / 1        not seen    SLVT on its enable cone
+enable                                                         (a)         (71 cells), resizing
+record queue into the     +38.0       -53.0       140 / 224    -68.1       resizing and buffering of
+packer's beat registers                                                    the head register's fan-out,
+and gate enables                                                           SLVT
+coverage walker, with     +41.6       -49.4       6 / 18       +38.7       SLVT, resizing
+edge setup's gate                                              (a)
+enables
+packer ``head_reg`` into  +44.8       -46.2       139 / 205    -22.8       SLVT, resizing
+``lw_data``
+register file counter     +61.3       -29.7       5 / 11       +10.7       resizing of the reset
+gates from the core                                                        buffers, SLVT
+reset
+primitive assembly,       +79.0       -12.0       6 / 17       -34.0       resizing, SLVT
+expander and the rest
+bank forwarding compare,  +138.8      +47.8       0 / 0        +153.9      nothing
+pointer increment and
+select
+macro read paths          +217.7      +126.7      0 / 0        +171.6      nothing
+========================  ==========  ==========  ===========  ==========  ===========================
+
+\(a) fast-1's placement report uses ideal clocks, which hide the gate
+enables. A clock gate sits early in the tree. On record-14's database the
+broadcast gate's clock pin sees the edge at about 163 ps at SS and edge
+setup's product gate at about 137 ps, against a mean register arrival of
+398 ps (record-13). A gate enable therefore gets 235 to 260 ps less than a
+path between registers, and the gate's own setup time (62 ps at SS for the
+RVT ICGx1) comes on top. The frozen clock tree stage, run by hand on
+fast-1's placement, started its repair at -265.7 ps with these enables
+worst.
+
+The bank paths, which Timing margins takes as the tightest, keep
+47.8 ps because the forwarding choice comes from a register
+(``forward_reg``) and the bank logic sits at its channel's mouth. The macro
+reads keep 126.7 ps. Neither class gets SLVT.
+
+Resizing does most of the work. The frozen repairs size for the period
+that they are given, and at 1.0 GHz they stopped once the release closed.
+On fast-1's placement the frozen tree stage's repair, with LVT and RVT
+only, went from -265.7 to +9.9 ps at placement parasitics (run fast-1).
+The record queue's head register reaches the beat selection through two
+placement buffers with 47 and 35 loads there (run fast-1), and buffering
+and sizing shorten such a tree. No floorplan change is planned, since the grade keeps
+the release's outline and macro places.
+
+SLVT then covers what extraction takes back. To bound it, we swapped to
+SLVT, in memory on record-14's database, every combinational cell on the
+worst path of each endpoint with less than 20 ps at 909 ps (1,170 cells).
+That left -23.9 ps, on a second path into the broadcast gate whose
+NAND3x1 and OR3x1 drive long wires (79.8 and 83.4 ps), and -0.8 ps at a
+packer gate enable. With the whole fan-in cone of those two enables
+added (1,274 cells, 2.6% of all), the trial read +11.0 ps and 0 ps TNS at
+SS, with no resizing and no buffer. Its wires are the routed 1.0 GHz ones,
+so it is an estimate of what SLVT alone reaches, not a layout.
+
+Useful skew is not planned. The worst classes end at clock gates, and a
+gate's clock cannot come later without moving every register that it
+gates. ``head_reg`` is a list-write port register, which must stay within
+50 ps of the mean arrival. Its clock arrives at 386 ps at SS, about 12 ps
+before the mean, so it could come at most about 38 ps earlier, less than
+the 46.2 ps that its outputs need. The frozen tree stage's balancing
+would also have to change, and moving groups against it cost hold at FF in
+run cts-3.
+
+SLVT budget
+~~~~~~~~~~~
+
+Release 1.1's final database holds 48,412 cells, taps, fillers and decaps
+aside, as the own Vt check counts them (record-14), so 25% is
+12,103 cells. Every stage measures the share against its own count, and
+before the Vt-swap stage it is 0% (fast-1 placed 41,723 cells). On
+record-14's database at 1.0 GHz, the endpoints with less than 91 ps, and
+then with 20, 40 and 91 ps of margin more, and the cells on their worst
+paths, bound the swap:
+
+=================================  =========  =====
+Slack at 1.0 GHz (record-14)       Endpoints  Cells
+=================================  =========  =====
+under 91 ps (fail at 909 ps)       297        801
+under 111 ps                       476        1,170
+under 131 ps                       627        1,616
+under 182 ps                       1,024      2,646
+=================================  =========  =====
+
+The budget gives each class about twice the trial's cells, and a reserve
+for the repairs after the swap. The timing ECO adds hold buffers on paths
+that the swap has just closed and may resize a swapped cell, and since SLVT
+is dont-use there it can only go back to LVT or RVT. The share is therefore
+measured again after the ECO, and a second pass draws on the reserve.
+
+====================================  ===========  ======
+Class                                 Trial swaps  Budget
+====================================  ===========  ======
+crossbar broadcast gate enable        71           200
+record queue into the packer          480          1,000
+coverage walker and edge setup gates  115          300
+packer ``head_reg`` into ``lw_data``  515          1,000
+register file counter gates           38           100
+assembly, expander and the rest       55           200
+bank and macro read paths             0            0
+second pass after the timing ECO                   1,000
+total                                 1,274        3,800
+====================================  ===========  ======
+
+The 3,800 cells are 7.8% of 48,412. The Vt-swap stage stops at 15%
+(7,262 cells) and reports, rather than take the remaining ten points of
+the specification's 25%, since needing that many swaps would point to a
+fault that swapping only hides. Flops, clock gates, clock buffers and delay
+cells are never swapped, for the reasons under Hold below.
+
+Clock tree
+~~~~~~~~~~
+
+The skew goal stays at 60 ps at SS over all register and macro clock pins
+(release 1.1: 58.8 ps by the own report in record-13). Its parts, the
+balancing tolerance, the rounding to whole delay cells, the wire skew
+within a leaf and the macros' 20 ps lead, come from the frozen tree
+stage and not from the period. At 909 ps the same 60 ps is 6.6% of the
+period instead of 6.0%. The grade's limiting paths are not set by this
+skew but by the gates' early place in the tree, which the table above
+covers. SLVT never enters the tree, so the Vt stages cannot move the skew.
+
+Hold
+~~~~
+
+The 7 ps margin at SS and FF in both modes is kept, and the frozen timing
+ECO repairs to it after the Vt swap. An SLVT cell is faster at FF too, by
+12 to 18% against LVT in the kit's tables (INVx1 13.6 to 11.7 ps, AO21x1
+16.9 to 14.4 ps at the table's third slew and load), so a swapped cell that
+also lies on a short path takes hold from it. In the trial above, hold at
+FF fell from +7.0 to +4.4 ps in both modes, with 3 endpoints under the
+margin (the packer's held slots into ``beat_first``), while 452 endpoints
+in func lay within 2 ps above it before. Hold at SS did not move (+20.1 ps
+func, +8.9 ps shift). A wider trial (1,616 cells on the paths under 40 ps) that also swapped
+their 21 launching flops took SS hold in func from +20.1 to +7.9 ps on a
+scan link, because a flop's QN drives its chain neighbour's SI directly,
+and left 12 endpoints under the margin at FF. Flops therefore stay out of the swap. We
+plan for a few tens of hold buffers from the ECO. The recovery stage only
+slows cells, so it rechecks setup alone.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Sign-off judges power at TT on the workload, at the signed-off period.
+Dynamic power scales with the clock, and leakage does not. Record-14's
+figures at 1.0 GHz split as below. The SS column scales the cells' dynamic
+power by (0.63/0.7) squared and takes their leakage from the kit's Liberty
+for release 1.1's cell mix. The macros have a typical view only, so their
+TT figures stand at SS.
+
+==============================  ===========  ============  ============
+Power (mW)                      1.0 GHz, TT  1.1 GHz, TT   1.1 GHz, SS
+                                (record-14)  (estimate)    (estimate)
+==============================  ===========  ============  ============
+macros, sign-off's addition     63.0         69.3          69.3
+macros, Liberty, dynamic        52.1         57.3          57.3
+macros, Liberty, leakage        2.45         2.45          2.45
+cells, dynamic                  12.29        13.52         10.95
+cells, leakage                  0.043        0.061         0.58
+total                           129.9        142.7         140.6
+==============================  ===========  ============  ============
+
+The cells' leakage at 1.1 GHz includes the trial's 1,274 swaps (+0.018 mW
+at TT, +0.108 mW at SS). An SLVT cell leaks about ten times its LVT
+equivalent at TT and six times at SS, for 15 to 20% less delay at SS:
+
+==========  ===========  ============  ===========  ============  ==============
+Cell        LVT, TT      SLVT, TT      LVT, SS      SLVT, SS      SS delay, LVT
+            (nW)         (nW)          (nW)         (nW)          to SLVT (ps)
+==========  ===========  ============  ===========  ============  ==============
+INVx1       0.50         5.10          4.83         30.7          23.7 to 20.0
+BUFx2       1.34         13.6          12.9         82.1          35.2 to 29.3
+NOR2x1      0.81         8.27          8.96         56.8          24.7 to 19.8
+AO21x1      1.17         11.9          11.0         70.1          32.7 to 26.6
+OA21x2      1.67         17.0          16.8         107           39.6 to 33.0
+XNOR2x2     2.32         23.6          22.4         143           39.9 to 32.6
+==========  ===========  ============  ===========  ============  ==============
+
+Even the 15% stop would add only about 0.12 mW at TT and 0.7 mW at SS
+(estimate), so leakage sets no limit here. The recovery stage still runs,
+since a swap that no path needs only adds leakage.
+
+The static drop follows the current. At about 130 mW, record-13 gave
+1.89% on VDD and 2.18% on VSS, and record-14 the same 2.18% on the worst
+rail. At 142.7 mW these scale to 2.08% and 2.40% (16.8 mV, estimate),
+inside the 3% limit with the grid unchanged.
+
+Released builds
+~~~~~~~~~~~~~~~
+
+The grade changes no frozen script, constraint or RTL file, and the
+Makefile only includes fast.mk. The grade's settings, constraints and
+stages live under fast/, it builds under build/fast only, and fast.mk links
+the frozen scripts into its run-time folder rather than copying them. ``make signoff``
+still builds release 1.0.4 and the release 1.1 ECO as before, and the ECO
+still checks 1.0.4's final database against record-13's md5 sum
+(6df99d8f6e5b1db95426844e3ff20237) before its patch, so both releases stay
+byte for byte as in record-14.
+
 Verification
 ------------
 
