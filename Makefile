@@ -15,6 +15,7 @@ include route.mk
 include eco/bench.mk
 include eco.mk
 include fast.mk
+include fast/checks.mk
 
 lint:
 	verilator --lint-only -Wall -Wno-fatal --top-module binner $(BENCH_RTL) tb/models/*.sv $(BENCH_CELLS)
@@ -27,7 +28,7 @@ bench-signoff:
 eco1-bench-signoff: eco1-sources
 	signoff run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci-eco1-bench
 
-ci: bench-signoff eco1-bench-signoff bench-random model-check flow-ci early
+ci: bench-signoff eco1-bench-signoff bench-random model-check flow-ci early fast-ci-signoff fast-early
 
 # The whole sign-off: release 1.0.4 and then the release 1.1 ECO on its
 # layout. Each runs the command on the routed design and then the project's

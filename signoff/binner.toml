@@ -1,6 +1,6 @@
 # Binner sign-off configuration; the limits come from the specification
 # The bump feed points under [power] are generated from the floorplan.
-include = ["signoff/binner.limits.toml", "signoff/bump_sources.toml", "signoff/binner_common.toml"]
+include = ["signoff/binner.limits.toml", "signoff/bump_sources.toml", "signoff/binner_release.toml", "signoff/binner_common.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,16 +1,5 @@
-# What the release 1.0.4 and release 1.1 sign-off configurations share: platform, modes, macros, scan, crossings
-
-# the seven-metal set-up built from the kit by flow/tech.tcl
-[platform]
-lef = ["build/flow/tech/tech.lef", "build/flow/tech/cells_LVT.lef", "build/flow/tech/cells_RVT.lef"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# What every sign-off configuration of the binner shares: macros, scan, crossings
+# Platform and modes: signoff/binner_release.toml for releases 1.0.4 and 1.1, the grade's own file for binner_fast
 
 # plain-write models of the kit's macros
 [[macro]]

@@ -1,5 +1,5 @@
 # Release 1.1 sign-off configuration: the counter-clear ECO on release 1.0.4's layout
-include = ["signoff/binner.limits.toml", "signoff/bump_sources.toml", "signoff/binner_common.toml"]
+include = ["signoff/binner.limits.toml", "signoff/bump_sources.toml", "signoff/binner_release.toml", "signoff/binner_common.toml"]
 name = "binner-eco1"
 design = "eco/counter_clear/design.json"
 patience = 4

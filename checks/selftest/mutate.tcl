@@ -70,6 +70,13 @@ foreach mutation $mutations {
       set die [$block getDieArea]
       $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [$die xMax] [expr {[$die yMin] + [$die dx]}]]
     }
+    wide_outline {
+      # die and core 10.8 um wider and 5.4 um taller, still 2:1
+      set die [$block getDieArea]
+      set core [$block getCoreArea]
+      $block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10800}] [expr {[$die yMax] + 5400}]]
+      $block setCoreArea [odb::new_Rect [$core xMin] [$core yMin] [expr {[$core xMax] + 10800}] [expr {[$core yMax] + 5400}]]
+    }
     default {
       error "unknown mutation $mutation"
     }

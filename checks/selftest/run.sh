@@ -24,7 +24,7 @@ expect_failure() {
 }
 
 # bad databases
-for mutations in clock_mix sync_end "slvt square_die clock_mix"; do
+for mutations in clock_mix sync_end "slvt square_die clock_mix" square_die wide_outline; do
   name=${mutations// /_}
   if ! env MUTATIONS="$mutations" CHECK_ODB=$flow/7_place.odb MUTATED=$work/$name.odb \
       $openroad checks/selftest/mutate.tcl > $work/mutate_$name.log 2>&1; then
@@ -108,6 +108,15 @@ fi
 # outline from a database before scan
 expect_failure "outline, netlist before scan" "is not after scan" $work/outline.log \
   env CHECK_ODB=$flow/2_floorplan.odb CHECK_WORK=$work/outline UTILIZATION=$UTILIZATION $openroad checks/outline.tcl
+
+# Floorplan check with the utilization reported, as for a speed grade in the
+# released outline: a die or core off that outline must still fail.
+expect_failure "floorplan check, utilization reported, square die" "die height 293.760 um is not the released 146.880 um" \
+  $work/floorplan_square_die.log env FLOW_BUILD=$flow THREADS=$threads DATABASE=$work/square_die.odb UTILIZATION_REPORT=1 \
+  $openroad tests/floorplan_check/check.tcl
+expect_failure "floorplan check, utilization reported, wider outline" "core width 300.240 um is not the released 289.440 um" \
+  $work/floorplan_wide_outline.log env FLOW_BUILD=$flow THREADS=$threads DATABASE=$work/wide_outline.odb UTILIZATION_REPORT=1 \
+  $openroad tests/floorplan_check/check.tcl
 
 # Bump feed points from the floorplan, compared with the committed copy and
 # then with one feed point moved by 0.1 um. The command is that of make

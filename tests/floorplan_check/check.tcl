@@ -1,6 +1,7 @@
 # Placed design and flow settings against the floorplan and scan targets
 source [file join [file dirname [info script]] .. .. flow common.tcl]
 if {[info exists ::env(CHECK_SETTINGS)]} { source $::env(CHECK_SETTINGS) }
+set released_core [list $core_width $core_height]
 
 set database [expr {[info exists ::env(DATABASE)] ? $::env(DATABASE) : "$build_dir/$::env(CHECKPOINT).odb"}]
 read_db $database
@@ -68,7 +69,23 @@ lappend notes [format "utilization %.2f%%, core %.2f x %.2f um" $utilization $co
 # or 13% larger than the frozen outline. It stays in the settings because
 # every layout stage reads that file.
 set utilization_band 1.0
-if {abs($utilization - 100 * $utilization_target) > $utilization_band} {
+if {[info exists ::env(UTILIZATION_REPORT)] && $::env(UTILIZATION_REPORT)} {
+  lappend notes [format "REPORT utilization %.2f%% in the released outline, not held to %.0f%%" $utilization [expr {100 * $utilization_target}]]
+
+  # A speed grade in the released outline has a utilization of its own, so
+  # the core and die are held to the settings' outline in its place.
+  lassign $released_core released_width released_height
+  set core_offset [list [microns [expr {[$core xMin] - [$die xMin]}]] [microns [expr {[$core yMin] - [$die yMin]}]] \
+    [microns [expr {[$die xMax] - [$core xMax]}]] [microns [expr {[$die yMax] - [$core yMax]}]]]
+  foreach {item value target} [list \
+      "core width" $core_width $released_width "core height" $core_height $released_height \
+      "die width" [microns [$die dx]] [expr {$released_width + 2 * $core_margin}] \
+      "die height" [microns [$die dy]] [expr {$released_height + 2 * $core_margin}] \
+      "core margin" [tcl::mathfunc::min {*}$core_offset] $core_margin \
+      "core margin" [tcl::mathfunc::max {*}$core_offset] $core_margin] {
+    if {[dbu $value] != [dbu $target]} { fault [format "%s %.3f um is not the released %.3f um" $item $value $target] }
+  }
+} elseif {abs($utilization - 100 * $utilization_target) > $utilization_band} {
   fault [format "utilization %.2f%% is not within %.1f points of %.0f%%" $utilization $utilization_band [expr {100 * $utilization_target}]]
 }
 if {abs($core_width / $core_height - $aspect_ratio) > 0.02 * $aspect_ratio} {

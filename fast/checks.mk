@@ -1,0 +1,50 @@
+# Release 1.2: the own checks and the early sign-off runs of the 1.1 GHz grade
+
+FAST_CHECKS_BUILD ?= $(FAST_BUILD)/checks
+FAST_CHECK_SCRIPTS = $(FAST_CHECKS_BUILD)/scripts
+FAST_LIMITS = signoff/binner_fast.limits.toml
+FAST_CLOCK_SKEW ?= 60
+FAST_FLOORPLAN_ODB ?= $(FAST_FLOW)/7_place.odb
+FAST_EARLY_INPUT ?= $(FAST_FLOW)/4_scan.odb
+FAST_EARLY_OUT ?= build/signoff/binner_fast.early
+
+.PHONY: fast-check-scripts fast-checks fast-floorplan-check fast-early fast-ci-signoff
+
+# The own scripts source flow/common.tcl beside their folder. This run-time
+# folder of links gives them the grade's common.tcl, which reads the SLVT
+# Liberty and the grade's constraints; it is remade on every call.
+fast-check-scripts:
+	@mkdir -p $(FAST_CHECK_SCRIPTS)/checks $(FAST_CHECK_SCRIPTS)/flow $(FAST_CHECK_SCRIPTS)/tests/floorplan_check
+	@for file in checks/*.tcl; do ln -sfn $(CURDIR)/$$file $(FAST_CHECK_SCRIPTS)/$$file; done
+	@ln -sfn $(CURDIR)/fast/flow/common.tcl $(FAST_CHECK_SCRIPTS)/flow/common.tcl
+	@ln -sfn $(CURDIR)/tests/floorplan_check/check.tcl $(FAST_CHECK_SCRIPTS)/tests/floorplan_check/check.tcl
+
+# Release 1.0.4's own checks on the grade's final database and views, then
+# the floorplan check. The bench figures come from release 1.1's testbench
+# logs (make eco1-bench-local): they count cycles, which the period leaves alone.
+fast-checks: fast-check-scripts
+	$(MAKE) --no-print-directory checks CHECK_FLOW=$(FAST_FLOW) CHECK_ODB=$(FAST_FINAL)/binner.odb \
+	  CHECK_SPEF=$(FAST_FINAL)/binner.spef VIEW_DIR=$(FAST_VIEWS) VIEW_DEF=$(FAST_FINAL)/binner.def \
+	  CHECK_SCRIPTS=$(FAST_CHECK_SCRIPTS)/checks CHECK_LIMITS=$(FAST_LIMITS) CLOCK_SKEW=$(FAST_CLOCK_SKEW) \
+	  BENCH_DIR=$(ECO_BUILD)/bench CHECKS_BUILD=$(FAST_CHECKS_BUILD) TARGETS_ENV="SOURCES_ROOT=$(ECO_BUILD)" \
+	  FOUR_STATE_ENV="DESIGN_JSON=fast/design.json FOUR_STATE_TB=$(ECO_BUILD)/checks/four_state_tb.sv"; checks=$$?; \
+	$(MAKE) --no-print-directory fast-floorplan-check; floorplan=$$?; \
+	[ $$checks -eq 0 ] && [ $$floorplan -eq 0 ]
+
+# The grade keeps the released outline, so its utilization is reported and
+# the outline itself is held.
+fast-floorplan-check: fast-check-scripts
+	@mkdir -p $(FAST_CHECKS_BUILD)/floorplan
+	@FLOW_BUILD=$(FAST_FLOW) THREADS=$(CHECK_THREADS) DATABASE=$(FAST_FLOORPLAN_ODB) UTILIZATION_REPORT=1 \
+		$(CHECK_OPENROAD) $(FAST_CHECK_SCRIPTS)/tests/floorplan_check/check.tcl > $(FAST_CHECKS_BUILD)/floorplan/check.log 2>&1; \
+		status=$$?; sed -n '/^# Written by/,/^floorplan check/p' $(FAST_CHECKS_BUILD)/floorplan/check.log; \
+		[ $$status -eq 0 ] && grep -q '^floorplan check PASS$$' $(FAST_CHECKS_BUILD)/floorplan/check.log || \
+		{ echo "FAIL floorplan-check: see $(FAST_CHECKS_BUILD)/floorplan/check.log"; exit 1; }
+
+# Constraints and taps once the scan flops are in. Before that the scan
+# outputs are tied off, and the false path to them matches no path.
+fast-early: $(FAST_EARLY_INPUT)
+	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_EARLY_INPUT) --out $(FAST_EARLY_OUT)
+
+fast-ci-signoff: eco1-sources
+	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci-fast
