@@ -16,7 +16,8 @@ ECO_ENV = FLOW_BUILD=$(ECO_FLOW) THREADS=$(THREADS) LANES=$(LANES)
 ECO_OPENROAD = $(ECO_ENV) openroad -no_init -exit -threads $(THREADS)
 ECO_SIGNOFF_CONFIG = signoff/binner_eco1.toml
 
-.PHONY: eco1-synth eco1-cones eco1-patch eco1-repair eco1-final eco1-gds eco1-views eco1-checks eco1-signoff
+.PHONY: eco1-synth eco1-cones eco1-patch eco1-repair eco1-final eco1-gds eco1-views eco1-clock-report eco1-decap-report \
+  eco1-layers eco1-checks eco1-signoff
 
 # eco_stamp NAME, INPUTS, VARIABLES
 define eco_stamp
@@ -130,9 +131,36 @@ eco1-gds: $(ECO_FINAL)/binner.gds
 eco1-views: $(ECO_VIEWS)/binner.lef $(ECO_FINAL)/binner.gds
 	cp $(ECO_FINAL)/binner.gds $(ECO_VIEWS)/
 
+# the own clock and decap reports on the ECO's final database
+# They read the database as it stands, as the checks do, so that
+# eco1-checks never starts the flow. The old report is removed first, so
+# that a failed session cannot leave one behind.
+ECO_REPORT_ENV = FLOW_BUILD=$(ECO_FLOW) THREADS=$(CHECK_THREADS) LANES=$(LANES)
+eco1-clock-report:
+	@mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_REPORTS)/clock/final_SS.txt $(ECO_REPORTS)/clock/final_TT.txt
+	$(foreach corner,SS TT,CHECKPOINT=final CORNER=$(corner) PARASITICS=spef $(ECO_REPORT_ENV) $(CHECK_OPENROAD) flow/clock_report.tcl > $(ECO_LOGS)/clock_final_$(corner).log 2>&1 || { tail -20 $(ECO_LOGS)/clock_final_$(corner).log; exit 1; };)
+	@cat $(ECO_REPORTS)/clock/final_SS.txt $(ECO_REPORTS)/clock/final_TT.txt
+
+eco1-decap-report:
+	@mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_REPORTS)/final/decap.txt
+	$(ECO_REPORT_ENV) tclsh flow/decap_report.tcl $(ECO_FINAL)/binner.def > $(ECO_LOGS)/decap_report.log 2>&1 || (tail -20 $(ECO_LOGS)/decap_report.log; exit 1)
+	@cat $(ECO_REPORTS)/final/decap.txt
+
+# layers that the ECO changed, against release 1.0.4's final layout
+eco1-layers:
+	@mkdir -p $(ECO_REPORTS)
+	rm -f $(ECO_REPORTS)/layers.txt
+	$(PYTHON_EXE) eco/flow/layer_diff.py --tech-lef $(FLOW_BUILD)/tech/tech.lef --layer-names $(PLATFORM_DIR)/KLayout/asap7.lyp \
+	  --threads $(CHECK_THREADS) $(FINAL) $(ECO_FINAL) > $(ECO_REPORTS)/layers.txt.tmp
+	mv $(ECO_REPORTS)/layers.txt.tmp $(ECO_REPORTS)/layers.txt
+	@cat $(ECO_REPORTS)/layers.txt
+
 # the project's own checks on the ECO's database, views and patched sources
-eco1-checks:
-	$(MAKE) --no-print-directory checks FLOW_BUILD=$(ECO_FLOW) CHECK_ODB=$(ECO_FINAL)/binner.odb \
+# The skew is judged with the final SPEF, as for release 1.0.4.
+eco1-checks: eco1-clock-report eco1-decap-report
+	$(MAKE) --no-print-directory checks FLOW_BUILD=$(ECO_FLOW) CHECK_ODB=$(ECO_FINAL)/binner.odb CHECK_SPEF=$(ECO_FINAL)/binner.spef \
 	  BENCH_DIR=$(ECO_BUILD)/bench CHECKS_BUILD=$(ECO_BUILD)/checks TARGETS_ENV="SOURCES_ROOT=$(ECO_BUILD)" \
 	  FOUR_STATE_ENV="DESIGN_JSON=$(ECO_PATCHES)/design.json FOUR_STATE_TB=$(ECO_BUILD)/checks/four_state_tb.sv"
 

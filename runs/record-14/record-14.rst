@@ -102,11 +102,9 @@ ECO's database, with the patched four-state bench, passed (excerpt_eco1.txt).
 Not checked, or open
 --------------------
 
-- Which layers the release run changed was not measured again. Run
-  eco1-1's trial of the same patch changed every metal (one via on M7), and
-  the configuration holds no layer.
-- The own clock report and decap report were not run on the ECO's
-  database. The decaps under new cells (98 in the patch, 11 in the
+- The layers that the release run changed, and the own clock and decap
+  reports on the ECO's database, were measured after the run
+  (eco_layers.rst). The decaps under new cells (90 in the patch, 11 in the
   repairs) are gone, and sign-off's drop is the same to 0.01%.
 - The layout picture (route.png) is the ECO's final GDS, which cannot be
   told from 1.0.4's at this scale.
