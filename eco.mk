@@ -17,7 +17,7 @@ ECO_OPENROAD = $(ECO_ENV) openroad -no_init -exit -threads $(THREADS)
 ECO_SIGNOFF_CONFIG = signoff/binner_eco1.toml
 
 .PHONY: eco1-synth eco1-cones eco1-patch eco1-repair eco1-final eco1-gds eco1-views eco1-clock-report eco1-decap-report \
-  eco1-layers eco1-checks eco1-signoff
+  eco1-layers eco1-checks eco1-release-check eco1-signoff
 
 # eco_stamp NAME, INPUTS, VARIABLES
 define eco_stamp
@@ -164,8 +164,13 @@ eco1-checks: eco1-clock-report eco1-decap-report
 	  BENCH_DIR=$(ECO_BUILD)/bench CHECKS_BUILD=$(ECO_BUILD)/checks TARGETS_ENV="SOURCES_ROOT=$(ECO_BUILD)" \
 	  FOUR_STATE_ENV="DESIGN_JSON=$(ECO_PATCHES)/design.json FOUR_STATE_TB=$(ECO_BUILD)/checks/four_state_tb.sv"
 
+# Release 1.1's final database, GDS and netlist as released in record-14
+eco1-release-check: eco1-views
+	md5sum -c $(ECO_PATCHES)/release1.1.md5
+
 # the command on the ECO's layout, then the own checks on it
 eco1-signoff: eco1-views eco1-bench-local
 	signoff run $(ECO_SIGNOFF_CONFIG); verdict=$$?; \
 	$(MAKE) --no-print-directory eco1-checks; checks=$$?; \
-	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
+	$(MAKE) --no-print-directory eco1-release-check; release=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ] && [ $$release -eq 0 ]

@@ -680,11 +680,11 @@ macro read paths          +217.7      +126.7      0 / 0        +171.6      nothi
 
 \(a) fast-1's placement report uses ideal clocks, which hide the gate
 enables. A clock gate sits early in the tree. On record-14's database the
-broadcast gate's clock pin sees the edge at about 163 ps at SS and edge
-setup's product gate at about 137 ps, against a mean register arrival of
-398 ps (record-13). A gate enable therefore gets 235 to 260 ps less than a
-path between registers, and the gate's own setup time (62 ps at SS for the
-RVT ICGx1) comes on top. The frozen clock tree stage, run by hand on
+broadcast gate's clock pin sees the edge at about 177 ps at SS and edge
+setup's product gate at about 150 ps, against a mean register arrival of
+369 ps, as sign-off measures it (design review F4). A gate enable
+therefore gets 190 to 220 ps less than a path between registers, and the
+gate's own setup time (62 ps at SS for the RVT ICGx1) comes on top. The frozen clock tree stage, run by hand on
 fast-1's placement, started its repair at -265.7 ps with these enables
 worst.
 
@@ -715,9 +715,9 @@ so it is an estimate of what SLVT alone reaches, not a layout.
 Useful skew is not planned. The worst classes end at clock gates, and a
 gate's clock cannot come later without moving every register that it
 gates. ``head_reg`` is a list-write port register, which must stay within
-50 ps of the mean arrival. Its clock arrives at 386 ps at SS, about 12 ps
-before the mean, so it could come at most about 38 ps earlier, less than
-the 46.2 ps that its outputs need. The frozen tree stage's balancing
+5% of the period (45.5 ps) of the mean arrival. Its clock arrives at
+361 ps at SS, about 8 ps before the mean, so it could come at most about
+38 ps earlier, less than the 46.2 ps that its outputs need. The frozen tree stage's balancing
 would also have to change, and moving groups against it cost hold at FF in
 run cts-3.
 
@@ -741,11 +741,14 @@ under 131 ps                       627        1,616
 under 182 ps                       1,024      2,646
 =================================  =========  =====
 
-The budget gives each class about twice the trial's cells, and a reserve
-for the repairs after the swap. The timing ECO adds hold buffers on paths
-that the swap has just closed and may resize a swapped cell, and since SLVT
-is dont-use there it can only go back to LVT or RVT. The share is therefore
-measured again after the ECO, and a second pass draws on the reserve.
+The budget gives each class about twice the trial's cells. The swap runs
+once, on the routed design before the timing ECO, so that the ECO's hold
+repair sees every swapped cell. The ECO adds hold buffers in LVT and RVT
+and may resize a swapped cell, and since SLVT is dont-use there it can only
+go back to LVT or RVT, so after the swap the share can only fall. It is
+measured again after the ECO and after recovery. A second pass after the
+ECO is not planned, because no stage would repair the hold that it takes
+(design review F1).
 
 ====================================  ===========  ======
 Class                                 Trial swaps  Budget
@@ -757,15 +760,24 @@ packer ``head_reg`` into ``lw_data``  515          1,000
 register file counter gates           38           100
 assembly, expander and the rest       55           200
 bank and macro read paths             0            0
-second pass after the timing ECO                   1,000
-total                                 1,274        3,800
+total                                 1,274        2,800
 ====================================  ===========  ======
 
-The 3,800 cells are 7.8% of 48,412. The Vt-swap stage stops at 15%
+The 2,800 cells are 5.8% of 48,412. The class budgets are set from
+record-14's wires, and the grade's own routed paths may share out
+differently (design review F5), so the stage holds only the total. The Vt-swap stage stops at 15%
 (7,262 cells) and reports, rather than take the remaining ten points of
 the specification's 25%, since needing that many swaps would point to a
-fault that swapping only hides. Flops, clock gates, clock buffers and delay
-cells are never swapped, for the reasons under Hold below.
+fault that swapping only hides. Flops, clock buffers and delay cells are
+never swapped, for the reasons under Hold below. Clock gates keep their
+flavour too, because a gate's delay is part of the gated clock's
+insertion, so a faster gate moves every register below it against the
+rest of the tree (design review F6).
+
+The frozen settings read only LVT and RVT. The grade's settings add SLVT to
+the flavours that every stage reads, behind LVT, so that each session after
+the swap times its cells, and add its cells to the dont-use list, so that
+synthesis and the frozen repairs never choose them (design review F2).
 
 Clock tree
 ~~~~~~~~~~
@@ -848,13 +860,16 @@ Released builds
 ~~~~~~~~~~~~~~~
 
 The grade changes no frozen script, constraint or RTL file, and the
-Makefile only includes fast.mk. The grade's settings, constraints and
+Makefile only includes fast.mk and the grade's checks. fast.mk exports
+nothing and gives its variables only to its own commands. The grade's settings, constraints and
 stages live under fast/, it builds under build/fast only, and fast.mk links
 the frozen scripts into its run-time folder rather than copying them. ``make signoff``
 still builds release 1.0.4 and the release 1.1 ECO as before, and the ECO
 still checks 1.0.4's final database against record-13's md5 sum
-(6df99d8f6e5b1db95426844e3ff20237) before its patch, so both releases stay
-byte for byte as in record-14.
+(6df99d8f6e5b1db95426844e3ff20237) before its patch. After the ECO, make
+also checks release 1.1's final database, GDS and netlist against
+record-14's md5 sums (design review F3), so both releases stay byte for
+byte as released.
 
 Verification
 ------------

@@ -27,3 +27,20 @@ gds = "build/fast/flow/final/binner.gds"
 start = "build/flow/final/binner.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip places either speed grade in the same slot, so the grade keeps release 1.0.4's ports, pin shapes, pin order and outline"
+
+# hold margin of the chip's timing, at SS and FF in both modes
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.007
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.007
