@@ -181,3 +181,42 @@ E13    The new cells change the base layers, so    moderate  Stated in the speci
        the chip needs a full mask set.                       notes.
 =====  ==========================================  ========  =================================================  ==================================
 
+
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+The grade's plan (Release 1.2 in the specification) was read against the
+requirements by a reviewer who had no part in it. The reviewer timed the
+released databases again at 909 ps, with the plan's swap lists in memory,
+to work the cases through. The findings are F1 to F6, most serious first.
+
+=====  ==========================================  ========  =================================================  ==================================
+Id     Finding                                     Severity  Fix                                                Covered by
+=====  ==========================================  ========  =================================================  ==================================
+F1     A second Vt pass after the timing ECO has   moderate  One swap only, on the routed design before the     The hold goals of binner_fast at
+       no hold repair after it. 1,000 more                   ECO, whose hold repair then sees every swapped     SS and FF in both modes (run
+       cells on top of the 1,274-cell trial                  cell. Recovery only slows cells.                   fast-2)
+       leave 9 endpoints under the 7 ps margin
+       at FF in both modes.
+F2     The frozen settings keep SLVT out by        moderate  The grade reads all three flavours and puts SLVT   Synthesis gives release 1.1's
+       reading only LVT and RVT. A session                   on the dont-use list. Only the swap stage lifts    netlist with no SLVT cell (run
+       without SLVT Liberty times the trial at               it.                                                fast-1); sign-off timing on the
+       +22.1 ps with 514 unconstrained                                                                          grade reads every flavour
+       endpoints, against +11.0 ps.
+F3     Only release 1.0.4's database is checked    moderate  make also checks release 1.1's final database,     ``make eco1-release-check``, seen
+       byte for byte. A variable exported by the             GDS and netlist against record-14's md5 sums.      to fail on a wrong sum
+       grade's make file would reach release                 fast.mk exports nothing.
+       1.1's recipes unnoticed.
+F4     The plan's port window (50 ps) and mean     minor     Restated: 45.5 ps, 369 ps, 190 to 220 ps. The      Sign-off's port skew and clock
+       arrival (398 ps) are 1.0 GHz and late-                conclusion on useful skew stands.                  checks on the grade
+       arrival figures. Gate enables lose 190 to
+       220 ps, not 235 to 260.
+F5     The class budgets rest on release 1.1's     minor     The swap stage holds only the total and its 15%    The swap report of the grade's
+       wires. Placement already orders the                   stop. The classes are read again on the grade's    routed design (run fast-2)
+       classes differently (assembly -34.0 ps                routed design.
+       against -12.0 ps).
+F6     Clock gates are never given another         minor     Kept, with the reason stated: a gate's delay is    None: no gate is swapped
+       flavour, with no reason given. An LVT                 part of the gated clock, so a faster gate moves
+       broadcast gate alone takes its enable                 its registers against the rest of the tree.
+       from -60.6 to -46.2 ps.
+=====  ==========================================  ========  =================================================  ==================================
