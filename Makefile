@@ -31,10 +31,22 @@ eco1-bench-signoff: eco1-sources
 ci: bench-signoff eco1-bench-signoff bench-random model-check flow-ci early fast-ci-signoff fast-early
 
 # The whole sign-off: release 1.0.4 and then the release 1.1 ECO on its
-# layout. Each runs the command on the routed design and then the project's
-# own scripts on the same database.
-signoff: signoff-1.0.4
-	$(MAKE) --no-print-directory eco1-signoff
+# layout, and beside them the 1.1 GHz grade. Each runs the command on the
+# routed design and then the project's own scripts on the same database.
+# The sources and testbench that both use are built before they part. The
+# grade's frozen check reads 1.0.4's final database, so the grade is built
+# beside 1.0.4 and signed off once 1.0.4 is done, beside the ECO.
+signoff: eco1-sources $(ECO1_BINARY)
+	@mkdir -p $(FAST_BUILD)
+	$(MAKE) --no-print-directory fast-views fast-bench-local > $(FAST_BUILD)/build.log 2>&1 & grade=$$!; \
+	$(MAKE) --no-print-directory signoff-1.0.4; release_104=$$?; \
+	wait $$grade; grade_built=$$?; \
+	$(MAKE) --no-print-directory fast-signoff > $(FAST_BUILD)/signoff.log 2>&1 & grade=$$!; \
+	[ $$release_104 -eq 0 ] && $(MAKE) --no-print-directory eco1-signoff; release_11=$$?; \
+	wait $$grade; grade_status=$$?; \
+	echo "=== make fast-signoff, exit $$grade_status (build exit $$grade_built), logs $(FAST_BUILD)/build.log and signoff.log"; \
+	grep -E "^(PASS|FAIL|ERROR|N/A|REPORT|SIGNOFF)|^        (fail|error)|FAIL" $(FAST_BUILD)/signoff.log | grep -v "^PASS   "; \
+	[ $$release_104 -eq 0 ] && [ $$release_11 -eq 0 ] && [ $$grade_built -eq 0 ] && [ $$grade_status -eq 0 ]
 
 signoff-1.0.4: gds views bench-local clock-report decap-report
 	signoff run $(SIGNOFF_CONFIG); verdict=$$?; \

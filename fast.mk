@@ -23,7 +23,7 @@ FAST_CONSTRAINTS = $(sort $(wildcard fast/constraints/*.sdc))
 FAST_SIGNOFF_CONFIG = signoff/binner_fast.toml
 FAST_FROZEN_SCRIPTS = $(filter-out flow/settings.tcl flow/common.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: fast-scripts fast-synth fast-floorplan fast-place fast-cts fast-route fast-vt fast-eco fast-final fast-gds fast-views
+.PHONY: fast-scripts fast-synth fast-floorplan fast-place fast-cts fast-route fast-vt fast-eco-timing fast-eco fast-final fast-gds fast-views
 
 # fast_stamp NAME, INPUTS, VARIABLES
 define fast_stamp
@@ -123,8 +123,8 @@ define fast_eco_session
 	  [ $$status -eq 3 ] || break; \
 	done; [ $$status -eq 0 ] || { tail -20 $(FAST_LOGS)/11_eco_route_$(1)_$(2)_$(3)_$$attempt.log; exit 1; }
 endef
-$(eval $(call fast_stamp,11_eco,flow/eco.tcl flow/eco_route.tcl flow/eco_census.tcl fast/flow/vt_recover.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/10_detail_route.odb $(FAST_FLOW)/10_detail_route.spef,THREADS=$(FAST_THREADS) $(FAST_RECOVER_MARGIN)))
-$(FAST_FLOW)/11_eco.odb: $(FAST_STAMPS)/11_eco.md5 | fast-scripts
+$(eval $(call fast_stamp,11_eco_timing,flow/eco.tcl flow/eco_route.tcl flow/eco_census.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/10_detail_route.odb $(FAST_FLOW)/10_detail_route.spef,THREADS=$(FAST_THREADS)))
+$(FAST_FLOW)/11_eco_timing.odb: $(FAST_STAMPS)/11_eco_timing.md5 | fast-scripts
 	@mkdir -p $(FAST_LOGS)
 	@date +%s > $(FAST_LOGS)/11_eco.start
 	rm -rf $(FAST_REPORTS)/eco
@@ -136,11 +136,16 @@ $(FAST_FLOW)/11_eco.odb: $(FAST_STAMPS)/11_eco.md5 | fast-scripts
 	$(call fast_eco_session,func,fast,2)
 	$(call fast_eco_session,shift,slow,2)
 	$(call fast_eco_session,shift,fast,2)
-	mv $(FAST_FLOW)/11_eco.odb $(FAST_FLOW)/11_eco_timing.odb
-	cp $(FAST_FLOW)/11_eco.spef $(FAST_FLOW)/11_eco_timing.spef
+	mv $(FAST_FLOW)/11_eco.spef $(FAST_FLOW)/11_eco_timing.spef
+	mv $(FAST_FLOW)/11_eco.odb $@
+	@echo "11_eco_timing $$(( $$(date +%s) - $$(cat $(FAST_LOGS)/11_eco.start) )) s" >> $(FAST_LOGS)/runtimes.txt
+$(FAST_FLOW)/11_eco_timing.spef: $(FAST_FLOW)/11_eco_timing.odb
+
+$(eval $(call fast_stamp,11_eco,fast/flow/vt_recover.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/11_eco_timing.odb $(FAST_FLOW)/11_eco_timing.spef,THREADS=$(FAST_THREADS) $(FAST_RECOVER_MARGIN)))
+$(FAST_FLOW)/11_eco.odb: $(FAST_STAMPS)/11_eco.md5
 	IN=11_eco_timing OUT=11_eco PARASITICS=spef MARGIN_PS=$(FAST_RECOVER_MARGIN) \
 	  $(FAST_OPENROAD) fast/flow/vt_recover.tcl > $(FAST_LOGS)/vt_recover.log 2>&1 || (tail -20 $(FAST_LOGS)/vt_recover.log; exit 1)
-	@echo "11_eco $$(( $$(date +%s) - $$(cat $(FAST_LOGS)/11_eco.start) )) s" >> $(FAST_LOGS)/runtimes.txt
+	cp $(FAST_FLOW)/11_eco_timing.spef $(FAST_FLOW)/11_eco.spef
 $(FAST_FLOW)/11_eco.spef: $(FAST_FLOW)/11_eco.odb
 
 # fill, final database and timing summary, GDS
@@ -179,6 +184,7 @@ fast-place: $(FAST_FLOW)/7_place.odb $(FAST_REPORTS)/place/func_summary.txt $(FA
 fast-cts: $(FAST_FLOW)/8_shift_hold.odb
 fast-route: $(FAST_FLOW)/10_routed.odb
 fast-vt: $(FAST_FLOW)/10_detail_route.odb
+fast-eco-timing: $(FAST_FLOW)/11_eco_timing.odb
 fast-eco: $(FAST_FLOW)/11_eco.odb
 fast-final: $(FAST_FINAL)/binner.odb
 fast-gds: $(FAST_FINAL)/binner.gds

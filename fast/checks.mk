@@ -8,7 +8,7 @@ FAST_FLOORPLAN_ODB ?= $(FAST_FLOW)/7_place.odb
 FAST_EARLY_INPUT ?= $(FAST_FLOW)/4_scan.odb
 FAST_EARLY_OUT ?= build/signoff/binner_fast.early
 
-.PHONY: fast-check-scripts fast-checks fast-floorplan-check fast-early fast-ci-signoff
+.PHONY: fast-bench-local fast-signoff fast-check-scripts fast-checks fast-floorplan-check fast-early fast-ci-signoff
 
 # The own scripts source flow/common.tcl beside their folder. This run-time
 # folder of links gives them the grade's common.tcl, which reads the SLVT
@@ -19,14 +19,18 @@ fast-check-scripts:
 	@ln -sfn $(CURDIR)/fast/flow/common.tcl $(FAST_CHECK_SCRIPTS)/flow/common.tcl
 	@ln -sfn $(CURDIR)/tests/floorplan_check/check.tcl $(FAST_CHECK_SCRIPTS)/tests/floorplan_check/check.tcl
 
+# release 1.1's testbench, with the grade's own log folder
+fast-bench-local: $(ECO1_BINARY)
+	@$(call eco1_runs,$(ECO1_BINARY),$(FAST_BUILD)/bench); exit $$failed
+
 # Release 1.0.4's own checks on the grade's final database and views, then
 # the floorplan check. The bench figures come from release 1.1's testbench
-# logs (make eco1-bench-local): they count cycles, which the period leaves alone.
+# (make fast-bench-local): they count cycles, which the period leaves alone.
 fast-checks: fast-check-scripts
 	$(MAKE) --no-print-directory checks CHECK_FLOW=$(FAST_FLOW) CHECK_ODB=$(FAST_FINAL)/binner.odb \
 	  CHECK_SPEF=$(FAST_FINAL)/binner.spef VIEW_DIR=$(FAST_VIEWS) VIEW_DEF=$(FAST_FINAL)/binner.def \
 	  CHECK_SCRIPTS=$(FAST_CHECK_SCRIPTS)/checks CHECK_LIMITS=$(FAST_LIMITS) CLOCK_SKEW=$(FAST_CLOCK_SKEW) \
-	  BENCH_DIR=$(ECO_BUILD)/bench CHECKS_BUILD=$(FAST_CHECKS_BUILD) TARGETS_ENV="SOURCES_ROOT=$(ECO_BUILD)" \
+	  BENCH_DIR=$(FAST_BUILD)/bench CHECKS_BUILD=$(FAST_CHECKS_BUILD) TARGETS_ENV="SOURCES_ROOT=$(ECO_BUILD)" \
 	  FOUR_STATE_ENV="DESIGN_JSON=fast/design.json FOUR_STATE_TB=$(ECO_BUILD)/checks/four_state_tb.sv"; checks=$$?; \
 	$(MAKE) --no-print-directory fast-floorplan-check; floorplan=$$?; \
 	[ $$checks -eq 0 ] && [ $$floorplan -eq 0 ]
@@ -48,3 +52,9 @@ fast-early: $(FAST_EARLY_INPUT)
 
 fast-ci-signoff: eco1-sources
 	signoff run $(FAST_SIGNOFF_CONFIG) --only lock,design --out build/signoff/ci-fast
+
+# the command on the grade's layout, then the own checks on it
+fast-signoff: fast-views fast-bench-local
+	signoff run $(FAST_SIGNOFF_CONFIG); verdict=$$?; \
+	$(MAKE) --no-print-directory fast-checks; checks=$$?; \
+	[ $$verdict -eq 0 ] && [ $$checks -eq 0 ]
