@@ -21,7 +21,7 @@ FAST_OPENROAD = $(FAST_ENV) openroad -no_init -exit -threads $(FAST_THREADS)
 FAST_SETTINGS = flow/settings.tcl flow/common.tcl fast/flow/grade.tcl fast/flow/settings.tcl fast/flow/common.tcl
 FAST_CONSTRAINTS = $(sort $(wildcard fast/constraints/*.sdc))
 FAST_SIGNOFF_CONFIG = signoff/binner_fast.toml
-FAST_FROZEN_SCRIPTS = $(filter-out flow/settings.tcl flow/common.tcl,$(wildcard flow/*.tcl))
+FAST_FROZEN_SCRIPTS = $(filter-out flow/settings.tcl flow/common.tcl flow/eco_census.tcl,$(wildcard flow/*.tcl))
 
 .PHONY: fast-scripts fast-synth fast-floorplan fast-place fast-cts fast-route fast-vt fast-eco-timing fast-eco fast-final fast-gds fast-views
 
@@ -39,6 +39,7 @@ fast-scripts:
 	@for file in $(FAST_FROZEN_SCRIPTS); do ln -sfn $(CURDIR)/$$file $(FAST_SCRIPTS)/$$(basename $$file); done
 	@ln -sfn $(CURDIR)/fast/flow/settings.tcl $(FAST_SCRIPTS)/settings.tcl
 	@ln -sfn $(CURDIR)/fast/flow/common.tcl $(FAST_SCRIPTS)/common.tcl
+	@ln -sfn $(CURDIR)/fast/flow/eco_census.tcl $(FAST_SCRIPTS)/eco_census.tcl
 
 # technology set-up, all three flavours
 $(eval $(call fast_stamp,tech,flow/tech.tcl flow/check_layers.tcl $(FAST_SETTINGS),))
@@ -123,7 +124,7 @@ define fast_eco_session
 	  [ $$status -eq 3 ] || break; \
 	done; [ $$status -eq 0 ] || { tail -20 $(FAST_LOGS)/11_eco_route_$(1)_$(2)_$(3)_$$attempt.log; exit 1; }
 endef
-$(eval $(call fast_stamp,11_eco_timing,flow/eco.tcl flow/eco_route.tcl flow/eco_census.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/10_detail_route.odb $(FAST_FLOW)/10_detail_route.spef,THREADS=$(FAST_THREADS)))
+$(eval $(call fast_stamp,11_eco_timing,flow/eco.tcl flow/eco_route.tcl flow/eco_census.tcl fast/flow/eco_census.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/10_detail_route.odb $(FAST_FLOW)/10_detail_route.spef,THREADS=$(FAST_THREADS)))
 $(FAST_FLOW)/11_eco_timing.odb: $(FAST_STAMPS)/11_eco_timing.md5 | fast-scripts
 	@mkdir -p $(FAST_LOGS)
 	@date +%s > $(FAST_LOGS)/11_eco.start
