@@ -5,7 +5,7 @@ FAST_CHECK_SCRIPTS = $(FAST_CHECKS_BUILD)/scripts
 FAST_LIMITS = signoff/binner_fast.limits.toml
 FAST_CLOCK_SKEW ?= 60
 FAST_FLOORPLAN_ODB ?= $(FAST_FLOW)/7_place.odb
-FAST_EARLY_INPUT ?= $(FAST_FLOW)/4_scan.odb
+FAST_EARLY_INPUT ?= $(FAST_FLOW)/7_place.odb
 FAST_EARLY_OUT ?= build/signoff/binner_fast.early
 
 .PHONY: fast-bench-local fast-signoff fast-check-scripts fast-checks fast-floorplan-check fast-early fast-ci-signoff
@@ -45,8 +45,9 @@ fast-floorplan-check: fast-check-scripts
 		[ $$status -eq 0 ] && grep -q '^floorplan check PASS$$' $(FAST_CHECKS_BUILD)/floorplan/check.log || \
 		{ echo "FAIL floorplan-check: see $(FAST_CHECKS_BUILD)/floorplan/check.log"; exit 1; }
 
-# Constraints and taps once the scan flops are in. Before that the scan
-# outputs are tied off, and the false path to them matches no path.
+# Constraints and taps on the placed database. On the synthesized netlist
+# the scan outputs are still tied off and the false path to them matches
+# nothing, which the early run fails.
 fast-early: $(FAST_EARLY_INPUT)
 	signoff run $(FAST_SIGNOFF_CONFIG) --early $(FAST_EARLY_INPUT) --out $(FAST_EARLY_OUT)
 
