@@ -606,7 +606,10 @@ On the metals, a leaf net of a cone is routed again whole, and the
 registers that the read multiplexer reads lie up to 110 um west of the
 register file, so their nets cross on M5 to M7. In run eco1-1 every metal
 and via layer from M1 to M7 carried changes (one via on M7, five shapes on
-M6), and the configuration holds no layer. A routing session that held
+M6). The release run changed 267 nets on every metal and via layer from M1
+to M7, six of them on M7, since the hold buffers at the input queue's
+write data moved five nets there too (record-14, ``make eco1-layers``), and
+the configuration holds no layer. A routing session that held
 every other net as a special net would keep the upper layers, and is not
 done here.
 

@@ -110,6 +110,12 @@ record-14  e02943b  make signoff from    +30.4     0.0        +7.0      0       
                     (SIGNOFF PASS with
                     --release), release
                     1.1
+fast-1     e4ee849  detailed placement   -68.1     -2,510.3   -10.2     0         n/a    41,263      n/a        n/a
+                    of the 1.1 GHz
+                    grade
+retime-14  f4d764b  record-14's final    -60.6     -4,775.9   +20.1     n/a       n/a    41,263      n/a        n/a
+                    databases timed at
+                    909 ps
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register
@@ -135,6 +141,10 @@ ECO's final database, and its hold buffers are record-13's and the nine
 that the ECO added. Its ``make signoff`` ran 1.0.4 from a fresh clone of
 58f228b and the ECO after ``git pull`` to the release commit's files
 (record-14.rst).
+fast-1 and retime-14 time at 909 ps. fast-1's figures are the placement
+report's (ideal clocks, hold at SS before any repair); the frozen clock
+tree stage run by hand on it met +9.9 ps. retime-14's are release 1.1's
+final database timed again with its SPEF (hold at SS, func).
 eco-3's figures come from its final summary, timed one corner a session as
 sign-off times them. Its ECO added 604 cells to record-11's routed design,
 against 280 in record-11.

@@ -36,7 +36,8 @@ the ECO under build/eco1.
 | Ports, pins, pin order, outline, clock tree, placement | unchanged | unchanged | record-14 |
 | Hold at SS and FF | 7 ps, both modes | func +20.1 ps SS, +7.0 ps FF; shift +8.9 ps SS, +7.0 ps FF | record-14 |
 | Setup at SS | met | +30.4 ps (func), +363.8 ps (shift) | record-14 |
-| Nets rerouted | only what the patch touches | 267 nets; the same patch in run eco1-1 changed every metal layer (one via on M7) | record-14, eco1-1 |
+| Nets rerouted | only what the patch touches | 267 nets, on every metal and via layer from M1 to M7, six of them on M7 (one register output and the five nets to the new hold buffers at the input queue's write data) | record-14 (`make eco1-layers`) |
+| Clock skew (own goal) | at most 60 ps at SS | 59.1 ps with the final SPEF, now judged by `make eco1-checks` | record-14 |
 | Every limit of the block | as for 1.0.4 | SIGNOFF PASS with the release bars, 30 checks | record-14 |
 
 ## Targets
@@ -120,10 +121,15 @@ Open:
 - Not measured: dynamic drop, and the decap cells' leakage, which the
   kit's Liberty views do not hold. Every figure that rests on the fakeram
   macros is an estimate, since their timing view is typical only.
-- The ECO's new cells change the base layers, so release 1.1 needs a full
-  mask set, and its rerouted nets reach every metal up to M7 (one via on
-  M7, run eco1-1), so the ECO's configuration holds no layer. A routing
-  session that holds every other net as a special net was not tried.
+- The ECO's new cells change the base layers (GCut, Active, LIG, LISD,
+  SDT and LVT, with V0 and M1 inside the cells), so release 1.1 needs a
+  full mask set. Its 267 rerouted nets change every metal and via layer
+  from M1 to M7, six nets on M7 (record-14, `make eco1-layers`), so the
+  ECO's configuration holds no layer. A routing session that holds every
+  other net as a special net was not tried.
+- Release 1.1's skew, judged with its final SPEF since `make eco1-checks`
+  runs the clock report, is 59.1 ps against the 60 ps goal (record-14);
+  it was judged at 50.5 ps on placement parasitics before.
 - The ECO copies the patched netlist's cones whole, with their own address
   decode and read multiplexer: 104 cells for 40 removed. Reuse of logic
   that equiv proves equal was not tried.
