@@ -144,7 +144,7 @@ $(FAST_FLOW)/11_eco_timing.spef: $(FAST_FLOW)/11_eco_timing.odb
 
 $(eval $(call fast_stamp,11_eco,fast/flow/vt_recover.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/11_eco_timing.odb $(FAST_FLOW)/11_eco_timing.spef,THREADS=$(FAST_THREADS) $(FAST_RECOVER_MARGIN)))
 $(FAST_FLOW)/11_eco.odb: $(FAST_STAMPS)/11_eco.md5
-	IN=11_eco_timing OUT=11_eco PARASITICS=spef MARGIN_PS=$(FAST_RECOVER_MARGIN) \
+	IN=11_eco_timing OUT=11_eco PARASITICS=spef MARGIN_PS=$(FAST_RECOVER_MARGIN) MODES=func \
 	  $(FAST_OPENROAD) fast/flow/vt_recover.tcl > $(FAST_LOGS)/vt_recover.log 2>&1 || (tail -20 $(FAST_LOGS)/vt_recover.log; exit 1)
 	cp $(FAST_FLOW)/11_eco_timing.spef $(FAST_FLOW)/11_eco.spef
 $(FAST_FLOW)/11_eco.spef: $(FAST_FLOW)/11_eco.odb

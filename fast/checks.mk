@@ -8,7 +8,7 @@ FAST_FLOORPLAN_ODB ?= $(FAST_FLOW)/7_place.odb
 FAST_EARLY_INPUT ?= $(FAST_FLOW)/7_place.odb
 FAST_EARLY_OUT ?= build/signoff/binner_fast.early
 
-.PHONY: fast-bench-local fast-signoff fast-check-scripts fast-checks fast-floorplan-check fast-early fast-ci-signoff
+.PHONY: fast-clock-report fast-bench-local fast-signoff fast-check-scripts fast-checks fast-floorplan-check fast-early fast-ci-signoff
 
 # The own scripts source flow/common.tcl beside their folder. This run-time
 # folder of links gives them the grade's common.tcl, which reads the SLVT
@@ -26,7 +26,15 @@ fast-bench-local: $(ECO1_BINARY)
 # Release 1.0.4's own checks on the grade's final database and views, then
 # the floorplan check. The bench figures come from release 1.1's testbench
 # (make fast-bench-local): they count cycles, which the period leaves alone.
-fast-checks: fast-check-scripts
+# the project's clock report on the grade's final database
+fast-clock-report: fast-scripts
+	@mkdir -p $(FAST_LOGS)
+	rm -f $(FAST_REPORTS)/clock/final_SS.txt $(FAST_REPORTS)/clock/final_TT.txt
+	$(foreach corner,SS TT,CHECKPOINT=final CORNER=$(corner) PARASITICS=spef FLOW_BUILD=$(FAST_FLOW) THREADS=$(CHECK_THREADS) LANES=$(LANES) \
+	  $(CHECK_OPENROAD) $(FAST_SCRIPTS)/clock_report.tcl > $(FAST_LOGS)/clock_final_$(corner).log 2>&1 || { tail -20 $(FAST_LOGS)/clock_final_$(corner).log; exit 1; };)
+	@cat $(FAST_REPORTS)/clock/final_SS.txt $(FAST_REPORTS)/clock/final_TT.txt
+
+fast-checks: fast-check-scripts fast-clock-report
 	$(MAKE) --no-print-directory checks CHECK_FLOW=$(FAST_FLOW) CHECK_ODB=$(FAST_FINAL)/binner.odb \
 	  CHECK_SPEF=$(FAST_FINAL)/binner.spef VIEW_DIR=$(FAST_VIEWS) VIEW_DEF=$(FAST_FINAL)/binner.def \
 	  CHECK_SCRIPTS=$(FAST_CHECK_SCRIPTS)/checks CHECK_LIMITS=$(FAST_LIMITS) CLOCK_SKEW=$(FAST_CLOCK_SKEW) \

@@ -14,6 +14,16 @@ if {$parasitics ni {placement global_route spef}} { error "vt_recover: PARASITIC
 if {![string is double -strict $margin]} { error "vt_recover: MARGIN_PS $margin is not a number" }
 set started [clock seconds]
 
+# The modes judged. Once the clock tree is built, the port delays of both
+# modes count from reference pins, and the sign-off SDC helper refuses a
+# second mode's delay on the same port in one session, so the routed design
+# is judged in func alone. Shift runs at 100 MHz with over 200 ps of setup
+# at SS (run fast-2), far above what a swap back to LVT costs.
+set modes [expr {[info exists ::env(MODES)] ? $::env(MODES) : "func shift"}]
+foreach mode $modes {
+  if {$mode ni {func shift}} { error "vt_recover: unknown mode $mode in MODES" }
+}
+
 read_checkpoint $in_name
 read_libraries
 set block [ord::get_db_block]
@@ -51,7 +61,7 @@ if {$parasitics eq "spef"} {
   read_spef -name wires $build_dir/$in_name.spef
 }
 set ::clock_tree_built $clock_tree
-foreach mode {func shift} {
+foreach mode $modes {
   set_mode $mode
   if {$parasitics eq "spef"} {
     define_scene ${mode}_ss -mode $mode -liberty [liberty_files SS] -spef wires
@@ -77,7 +87,7 @@ estimate_wires
 
 proc timing_lines {label} {
   set lines {}
-  foreach scene {func_ss shift_ss} {
+  foreach scene [lmap mode $::modes { string cat $mode _ss }] {
     lappend lines [format "%-6s %-8s setup WNS %7.1f ps TNS %9.1f ps, hold WNS %7.1f ps" $label $scene \
       [sta::worst_slack -scene $scene -max] [sta::total_negative_slack -scene $scene -max] [sta::worst_slack -scene $scene -min]]
   }
@@ -275,7 +285,7 @@ lassign [slvt_share $block] slvt_after
 
 write_checkpoint $out_name
 
-set lines [list "# Written by fast/flow/vt_recover.tcl from $build_dir/$in_name.odb: func and shift at SS, $parasitics parasitics[expr {$clock_tree ? ", propagated clocks" : ""}]"]
+set lines [list "# Written by fast/flow/vt_recover.tcl from $build_dir/$in_name.odb: [join $modes { and }] at SS, $parasitics parasitics[expr {$clock_tree ? ", propagated clocks" : ""}]"]
 lappend lines [format "setup margin %.1f ps, floor %.1f ps (the margin, or the worst slack at the start if lower)" $margin $floor]
 lappend lines [format "SLVT before  %6d of %d cells (%.2f%%)" $slvt_before $cells [expr {100.0 * $slvt_before / $cells}]]
 lappend lines [format "SLVT after   %6d of %d cells (%.2f%%)" $slvt_after $cells [expr {100.0 * $slvt_after / $cells}]]
