@@ -23,7 +23,7 @@ FAST_CONSTRAINTS = $(sort $(wildcard fast/constraints/*.sdc))
 FAST_SIGNOFF_CONFIG = signoff/binner_fast.toml
 FAST_FROZEN_SCRIPTS = $(filter-out flow/settings.tcl flow/common.tcl flow/eco_census.tcl,$(wildcard flow/*.tcl))
 
-.PHONY: fast-scripts fast-synth fast-floorplan fast-place fast-cts fast-route fast-vt fast-eco-timing fast-eco fast-final fast-gds fast-views
+.PHONY: fast-scripts fast-final-scripts fast-synth fast-floorplan fast-place fast-cts fast-route fast-vt fast-eco-timing fast-eco fast-final fast-gds fast-views
 
 # fast_stamp NAME, INPUTS, VARIABLES
 define fast_stamp
@@ -150,12 +150,20 @@ $(FAST_FLOW)/11_eco.odb: $(FAST_STAMPS)/11_eco.md5
 $(FAST_FLOW)/11_eco.spef: $(FAST_FLOW)/11_eco.odb
 
 # fill, final database and timing summary, GDS
-$(eval $(call fast_stamp,final,flow/finish.tcl flow/final_timing.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/11_eco.odb,THREADS=$(FAST_THREADS)))
-$(FAST_FINAL)/binner.odb: $(FAST_STAMPS)/final.md5 | fast-scripts
+# The final stage's scripts run from a folder of their own, whose
+# common.tcl adds the SLVT fillers (fast/flow/final_common.tcl).
+FAST_FINAL_SCRIPTS = $(FAST_BUILD)/scripts_final
+fast-final-scripts:
+	@mkdir -p $(FAST_FINAL_SCRIPTS)
+	@for file in flow/finish.tcl flow/final_timing.tcl; do ln -sfn $(CURDIR)/$$file $(FAST_FINAL_SCRIPTS)/$$(basename $$file); done
+	@ln -sfn $(CURDIR)/fast/flow/final_common.tcl $(FAST_FINAL_SCRIPTS)/common.tcl
+
+$(eval $(call fast_stamp,final,flow/finish.tcl flow/final_timing.tcl fast/flow/final_common.tcl $(FAST_SETTINGS) $(FAST_CONSTRAINTS) $(FAST_FLOW)/11_eco.odb,THREADS=$(FAST_THREADS)))
+$(FAST_FINAL)/binner.odb: $(FAST_STAMPS)/final.md5 | fast-final-scripts
 	@mkdir -p $(FAST_LOGS)
 	@date +%s > $(FAST_LOGS)/final.start
-	$(FAST_OPENROAD) $(FAST_SCRIPTS)/finish.tcl > $(FAST_LOGS)/final.log 2>&1 || (tail -20 $(FAST_LOGS)/final.log; exit 1)
-	$(foreach mode,func shift,$(foreach corner,SS TT FF,MODE=$(mode) CORNER=$(corner) $(FAST_OPENROAD) $(FAST_SCRIPTS)/final_timing.tcl > $(FAST_LOGS)/final_timing_$(mode)_$(corner).log 2>&1 || { tail -20 $(FAST_LOGS)/final_timing_$(mode)_$(corner).log; exit 1; };))
+	$(FAST_OPENROAD) $(FAST_FINAL_SCRIPTS)/finish.tcl > $(FAST_LOGS)/final.log 2>&1 || (tail -20 $(FAST_LOGS)/final.log; exit 1)
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,MODE=$(mode) CORNER=$(corner) $(FAST_OPENROAD) $(FAST_FINAL_SCRIPTS)/final_timing.tcl > $(FAST_LOGS)/final_timing_$(mode)_$(corner).log 2>&1 || { tail -20 $(FAST_LOGS)/final_timing_$(mode)_$(corner).log; exit 1; };))
 	cat $(FAST_REPORTS)/final/fill.txt $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FAST_REPORTS)/final/timing_$(mode)_$(corner).txt)) > $(FAST_REPORTS)/final/summary.txt
 	@echo "final $$(( $$(date +%s) - $$(cat $(FAST_LOGS)/final.start) )) s" >> $(FAST_LOGS)/runtimes.txt
 $(FAST_FINAL)/binner.def $(FAST_FINAL)/binner.v $(FAST_FINAL)/binner.spef $(FAST_FINAL)/binner.sdc: $(FAST_FINAL)/binner.odb
