@@ -29,3 +29,18 @@ binner-eco1,setup_slack_ns,0.030373
 binner-eco1,synth_cells,42084
 binner-eco1,timed_endpoints,32716
 binner-eco1,wire_length_um,385976
+binner_fast,bench_groups_per_kcycle,969
+binner_fast,bench_latency_cycles,19
+binner_fast,cell_area_um2,6963.99
+binner_fast,core_area_um2,41262.6
+binner_fast,die_area_um2,43147.5
+binner_fast,excepted_endpoints,1236
+binner_fast,exceptions,14
+binner_fast,hold_slack_ns,0.007001
+binner_fast,max_delays_ns,0.909
+binner_fast,period_ns,0.909
+binner_fast,power_mw,142.341
+binner_fast,setup_slack_ns,0.00982
+binner_fast,synth_cells,42084
+binner_fast,timed_endpoints,32716
+binner_fast,wire_length_um,387604
