@@ -40,6 +40,65 @@ the ECO under build/eco1.
 | Clock skew (own goal) | at most 60 ps at SS | 59.1 ps with the final SPEF, now judged by `make eco1-checks` | record-14 |
 | Every limit of the block | as for 1.0.4 | SIGNOFF PASS with the release bars, 30 checks | record-14 |
 
+## Release 1.2: the 1.1 GHz grade
+
+Release 1.2 adds `binner_fast`, a speed grade of release 1.1 with `clk` at
+909 ps (1.1 GHz), in the released outline with the same pins and pin
+order, so that the chip can place either grade in the same slot. The RTL
+is release 1.1's, unchanged. The frozen stage scripts build it under
+build/fast with the grade's settings (fast/flow/grade.tcl) and constraints
+(fast/constraints/). SLVT stays out of every frozen stage and is placed by
+one scripted swap after detailed routing, and a recovery stage takes it
+back where the slack allows (Release 1.2 in the specification).
+
+The grade is **not signed off**. `signoff run signoff/binner_fast.toml`
+gives SIGNOFF OPEN: 25 checks pass, and bench, coverage, mutants and
+gatesim are open on signoff/pending. Release 1.1's testbench, which is
+locked, fails two of its sixteen runs at 909 ps because its cases and
+replays assume that a cfg_clk period is exactly ten clk periods (run
+fast-2). `make fast-clear-check` checks the counter clears at 909 ps in
+its place. The figures below come from run fast-2, with the flow of
+commit f8b90ed and the sign-off rows of commit 0b99762.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup | 1.1 GHz (909 ps) at SS, 0.63 V, 100 C, 5% OCV, 30 ps | +9.8 ps (func, SS), +207.8 ps (shift, SS) | fast-2 |
+| Hold | at SS and FF in both modes, 10 ps, with the 7 ps margin | func +14.2 ps SS, +7.0 ps FF; shift +10.5 ps SS, +7.0 ps FF | fast-2 |
+| Port budgets | 450 ps vertex, 500 ps list writes, 4 ns register port | met; worst list-write output +25.8 ps at SS | fast-2 |
+| SLVT | at most 25% of cells | 0.06% (30 of 48,840), 50 swapped, 20 taken back | fast-2 |
+| Port registers | within 5% of the period of the mean clock arrival | 23.3 ps at SS | fast-2 |
+| Clock skew (own goal) | at most 60 ps at SS | 51.8 ps, insertion 382.5 ps mean | fast-2 |
+| Static IR drop | at most 3% per rail, macros at 3.3 and 5.5 mW | 2.39% (16.8 mV) | fast-2 |
+| Power | reported | 142.3 mW at TT on the workload (129.9 mW at 1.0 GHz) | fast-2 |
+| Outline, pins, pin order | release 1.0.4's | unchanged (sign-off `frozen`) | fast-2 |
+| Layers | M1 to M7 | no net above M7 | fast-2 |
+| Scan | full scan, chains of at most 400 | 32 chains of 80 to 232 flops, shifted through in simulation | fast-2 |
+| Latency, throughput | at most 20 cycles, at least 900 groups per kcycle | 19, 969 | fast-2 |
+| DRC, LVS | the kit's deck | 0 and 0 | fast-2 |
+| Testbench, coverage, mutants, gate-level runs | pass | open: 14 of 16 runs, 20 of 24 gate-level runs; the counter clears pass the directed test | fast-2 |
+
+Closed for the grade: the plan and its review (F1 to F6), the trial at
+placement (fast-1), the flow with its Vt swap and recovery, the sign-off
+configuration with its `[frozen]` table and hold goals, every own check
+on its final database (scan shift, four-state, targets, views, clock
+report, floorplan check with the utilization reported), the hand-off views
+in build/fast/flow/views, and the runs table rows.
+
+Open for the grade:
+
+- The testbench rows on signoff/pending, above. The testbench is locked,
+  so they stay until it can run at a clk period that is not a tenth of
+  cfg_clk's.
+- `make signoff` with all three levels has not run from a fresh clone,
+  and the grade has no `--release` run, which the open rows would fail.
+- The grade's setup margin at SS is +9.8 ps, with SLVT used on 30 cells
+  only. The 15% budget of the swap stage leaves room if a later change
+  needs it.
+- The leakage recovery judges the functional mode alone on the routed
+  design, because the sign-off SDC helper refuses a second mode's port
+  delays in one session. Shift keeps +207.8 ps of setup at SS.
+- The grade's CI placement adds about five minutes to CI.
+
 ## Targets
 
 The targets of release 1.0.4 are below. Run record-14 rebuilt its database
@@ -158,6 +217,10 @@ Open:
 
 ## Releases
 
+Release 1.2, the 1.1 GHz grade, is not released: its figures come from run
+fast-2 (flow of commit f8b90ed, sign-off rows of commit 0b99762), and its
+testbench checks stay open as described under Release 1.2 above.
+
 Release 1.1 is commit e02943b, release 1.0.4 with the counter-clear ECO.
 In run record-14, a fresh clone with an empty build folder built and signed
 off release 1.0.4 byte for byte as record-13, and the ECO on its database
@@ -226,7 +289,7 @@ package that the project needs was served, so nothing stands in for another.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: lock, design rules, testbench, coverage and mutants through `signoff`, the coverage-rule check of the reference model, the flow through scan stitching with its failure checks and the floorplan check, and `signoff run --early` on the placed database |
+| `make ci` | the test command: lock, design rules, testbench, coverage and mutants through `signoff`, the coverage-rule check of the reference model, the flow through scan stitching with its failure checks and the floorplan check, and `signoff run --early` on the placed database; for the 1.1 GHz grade, its lock and design checks and its `--early` run on its own placed database |
 | `make bench-local` | the twelve testbench runs with Verilator, outside `signoff` |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make model` | the Murphi models (outside CI, needs `rumur`) |
@@ -239,10 +302,14 @@ package that the project needs was served, so nothing stands in for another.
 | `make checks` | the project's own sign-off scripts: scan shift simulation through every chain, the four-state reset simulation, the targets that `signoff` does not measure, and the checks of the hand-off views |
 | `make outline` | the core and die outline for 53% utilization, from the placed netlist |
 | `make checks-selftest` | shows each own script failing on a bad input |
-| `make signoff` | release 1.0.4 (`make signoff-1.0.4`: the whole flow to GDS and views, the testbench, the clock and decap reports, `signoff run` and `make checks`) and then the release 1.1 ECO (`make eco1-signoff`) |
+| `make signoff` | release 1.0.4 (`make signoff-1.0.4`: the whole flow to GDS and views, the testbench, the clock and decap reports, `signoff run` and `make checks`) and then the release 1.1 ECO (`make eco1-signoff`), with the 1.1 GHz grade built beside 1.0.4 and signed off beside the ECO (`make fast-signoff`) |
 | `make eco1-sources`, `make eco1-bench-local`, `make eco1-bench-old` | the patched RTL, testbench, cases and checks under build/eco1; the patched testbench on the patched RTL, and on the 1.0.4 RTL, where it must fail |
 | `make eco1-synth`, `make eco1-cones`, `make eco1-patch`, `make eco1-repair`, `make eco1-final`, `make eco1-views` | the ECO stages: the patched RTL's synthesis, the changed registers and their cones, the patch on release 1.0.4's final database and its routing, the timing repair, fill and final database, the views |
 | `make eco1-checks`, `make eco1-signoff` | the own checks on the ECO's database, and `signoff run signoff/binner_eco1.toml` with them |
+| `make eco1-clock-report`, `make eco1-decap-report`, `make eco1-layers`, `make eco1-release-check` | the clock and decap reports on the ECO's database, the layers that it changed against 1.0.4's, and its final database, GDS and netlist against record-14's md5 sums |
+| `make fast-place`, `make fast-cts`, `make fast-route`, `make fast-vt`, `make fast-eco-timing`, `make fast-eco`, `make fast-final`, `make fast-gds`, `make fast-views` | the 1.1 GHz grade's stages under build/fast: placement, clock tree, detailed routing, the Vt swap, the timing ECO, the leakage recovery, fill and final database, GDS, views |
+| `make fast-checks`, `make fast-clear-check`, `make fast-signoff` | the own checks on the grade's database (with the directed counter-clear test at 909 ps), and `signoff run signoff/binner_fast.toml` with them |
+| `make fast-early`, `make fast-ci-signoff` | the grade's `--early` run on its placed database, and its lock and design checks |
 
 `.ci/run` installs what is missing and calls `make ci`.
 
