@@ -56,6 +56,56 @@ timing differs from them by less than 1.2 ps: setup +30.4 ps against +30.0 ps
 at SS, hold +7.0 ps at FF in both modes, and shift hold +8.9 ps at SS
 against +7.8 ps.
 
+Release 1.2, the 1.1 GHz grade
+------------------------------
+
+The grade ``binner_fast`` is release 1.1's RTL laid out again for ``clk``
+at 909 ps, in the same outline with the same pins in the same order, so
+the chip can take either grade in the block's slot. The port budgets, the
+modes, scan and the register port are those of release 1.1, and its
+views come from ``make fast-views`` in build/fast/flow/views (GDS, abstract
+LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC of each
+mode and corner). They replace release 1.1's views as a whole. The grade
+is not signed off: the testbench rows of signoff/pending are open (run
+fast-2). The figures below are the grade's from run fast-2, beside
+release 1.1's from record-14.
+
+===============================================  ==================  ==================
+Figure                                           Release 1.1         Grade
+===============================================  ==================  ==================
+``clk`` period                                   1.0 ns              0.909 ns
+insertion of ``clk`` at SS, min / mean / max     363.3 / 398.7 /     353.4 / 382.5 /
+(ps, own clock report, SPEF)                     422.4               405.3
+insertion of ``clk`` at TT, mean (ps)            295.3               282.3
+skew of ``clk`` at SS (ps)                       59.1                51.8
+insertion of ``cfg_clk`` at SS, mean (ps)        163.2               163.1
+mean register arrival of ``clk`` at SS, as       368.7               353.5
+sign-off's port budgets count it (ps)
+power at TT on the workload (mW)                 129.9               142.3
+leakage at TT (mW)                               2.49                2.49
+leakage of the cells at SS (uW, own report)      n/a                 311.7
+static drop, worst rail                          2.18% (15.3 mV)     2.39% (16.8 mV)
+SLVT cells                                       0                   30 of 48,840
+===============================================  ==================  ==================
+
+The macros carry almost all of the power and the leakage, and their
+figures rest on the fakeram typical views, so they are estimates. The
+drop is judged with the macros at 3.3 mW for each 256x64 and 5.5 mW for
+each 256x128. The bump feed points and the power grid are release 1.1's,
+so each bump's current rises with the power. At 0.7 V the block draws
+about 203 mA on the workload at TT, against 186 mA at 1.0 GHz, or about
+11 mA for each of its 18 VDD bumps if they share it evenly (estimate from
+the sign-off power, 142.3 and 129.9 mW). The cells'
+leakage at SS is the sum of combinational (115.8 uW) and sequential
+(195.8 uW) cells from the recovery stage's report at 100 C. Leakage at SS
+for the whole block, macros included, reads 2.85 mW there.
+
+The views are read as release 1.1's are (Using the Liberty views below).
+At 909 ps the list-write outputs keep +25.8 ps of setup at SS against
+their 500 ps budget, and the vertex ready output and the register port
+more.
+
+
 Outline
 -------
 

@@ -316,3 +316,24 @@ database in its own folder, finds them equal to the committed copy, and
 then sees the rule's comparison fail on a copy with one feed point moved by
 0.1 um. It repeats the rule's command, since the rule names
 ``signoff/bump_sources.toml`` and the build folder's copy itself.
+
+The 1.1 GHz grade
+-----------------
+
+``make fast-checks`` runs every check above on the grade's final database,
+views and SPEF under build/fast/flow, from a folder of links in which the
+checks' ``flow/common.tcl`` is the grade's, so that they read the SLVT
+Liberty and the grade's constraints. The targets read the grade's limits
+file and the logs of ``make fast-bench-local``. Two checks differ:
+
+* The floorplan check runs with ``UTILIZATION_REPORT=1``. The grade keeps
+  the released outline, so its utilization is reported, and the core's and
+  die's size and the core margin must instead equal the settings' outline
+  exactly. The self-test's wider outline, still 2:1, fails there.
+* ``make fast-clear-check`` is the directed test of the counter clears
+  described in the verification document. It runs at 909 ps and 1.0 ns and
+  fails unless a copy of the register file with release 1.0.4's clear also
+  fails.
+
+The clock report runs on the grade's final database first
+(``make fast-clock-report``), as for release 1.0.4.

@@ -874,6 +874,20 @@ also checks release 1.1's final database, GDS and netlist against
 record-14's md5 sums (design review F3), so both releases stay byte for
 byte as released.
 
+Outcome
+~~~~~~~
+
+The first routed run (fast-2) needed far less than planned. The frozen
+repairs, timing for 909 ps from the clock tree on, met setup at
+placement parasitics and left -12.8 ps on ten output packer endpoints after
+detailed routing. The swap put 50 cells into SLVT in one round, the timing
+ECO then repaired hold to the 7 ps margin at FF in both modes, and the
+recovery took 20 of them back. The signed-off design keeps +9.8 ps of setup
+at SS with 30 SLVT cells (0.06%) and a drop of 2.39%. Release 1.1's
+testbench, which the grade runs unchanged, assumes a ``cfg_clk`` period of
+exactly ten clk periods and fails two runs at 909 ps, so the grade is not
+signed off (Verification, The 1.1 GHz grade).
+
 Verification
 ------------
 

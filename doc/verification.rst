@@ -663,6 +663,34 @@ eco/counter_clear/tb.patch into build/eco1 (``make eco1-sources``), and the
 release 1.1 sign-off configuration runs them on the patched RTL, its
 netlist and the ECO's routed netlist.
 
+The 1.1 GHz grade
+-----------------
+
+The grade runs the same testbench and cases with ``clk`` at 909 ps. Two of
+the sixteen runs fail there, ``test=registers`` and ``test=cfg_reset``,
+on the RTL and on both netlists (run fast-2). The case generator places
+the counter events of the clear sweeps at ``edge * 10 - lead`` clk cycles
+after a ``cfg_clk`` edge, and the replays take each timed request to land
+on the same clk edge in every replay. Both hold only when a ``cfg_clk``
+period is exactly ten clk periods. At 909 ps the clears land two to eight
+cycles later than the cases expect, so the sweep meets no event, and the
+request phase drifts by a cycle between replays, so one tally is taken a
+cycle off. The testbench and its cases are not changed for the grade.
+
+The clears are checked at 909 ps by a directed test of their own
+(tests/counter_clear, ``make fast-clear-check``). It runs the register port
+and register file with random events on all four counter inputs in every
+cycle and 1,500 requests, two thirds of them clearing writes. It takes each
+clear's cycle from the file's write strobe, checks every counter against
+its own sum of the inputs in every cycle, and checks every read. It runs
+at 909 ps and 1.0 ns, each at two ``cfg_clk`` phases, and once on a copy
+with release 1.0.4's clear, which must fail. In run fast-2 the four runs
+found 0 errors, with clears of ``ENTRY_COUNT`` in cycles of 0 to 4 events,
+and the copy failed. The test covers the register port and file only. The
+counters' event inputs come from the rest of the design, whose function
+at 909 ps is checked by the other fourteen runs and by equivalence with
+release 1.1's netlist.
+
 What is not covered
 -------------------
 

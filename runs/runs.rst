@@ -116,6 +116,10 @@ fast-1     e4ee849  detailed placement   -68.1     -2,510.3   -10.2     0       
 retime-14  f4d764b  record-14's final    -60.6     -4,775.9   +20.1     n/a       n/a    41,263      n/a        n/a
                     databases timed at
                     909 ps
+fast-2     0b99762  the 1.1 GHz grade    +9.8      0.0        +7.0      0         0      41,263      51.8       3,572
+                    to GDS and sign-off
+                    (SIGNOFF OPEN:
+                    testbench rows)
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register
@@ -144,7 +148,10 @@ that the ECO added. Its ``make signoff`` ran 1.0.4 from a fresh clone of
 fast-1 and retime-14 time at 909 ps. fast-1's figures are the placement
 report's (ideal clocks, hold at SS before any repair); the frozen clock
 tree stage run by hand on it met +9.9 ps. retime-14's are release 1.1's
-final database timed again with its SPEF (hold at SS, func).
+final database timed again with its SPEF (hold at SS, func). fast-2's
+are the sign-off command's on the grade's final database (hold: the worst
+over both modes and all corners), with skew and hold buffers from the
+project's clock report on the same database.
 eco-3's figures come from its final summary, timed one corner a session as
 sign-off times them. Its ECO added 604 cells to record-11's routed design,
 against 280 in record-11.
