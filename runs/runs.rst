@@ -120,6 +120,11 @@ fast-2     0b99762  the 1.1 GHz grade    +9.8      0.0        +7.0      0       
                     to GDS and sign-off
                     (SIGNOFF OPEN:
                     testbench rows)
+eco1-2     8d248e8  release 1.1's ECO    +30.4     0.0        +7.0      0         0      41,263      59.1       3,227
+                    rebuilt on
+                    record-14's 1.0.4
+                    (SIGNOFF PASS, md5
+                    sums as record-14)
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register

@@ -91,6 +91,9 @@ Open for the grade:
   cfg_clk's.
 - `make signoff` with all three levels has not run from a fresh clone,
   and the grade has no `--release` run, which the open rows would fail.
+  Release 1.1's ECO was rebuilt from the grade's commit on record-14's
+  1.0.4 database and gave SIGNOFF PASS with every own check and the same
+  md5 sums as record-14 (run eco1-2).
 - The grade's setup margin at SS is +9.8 ps, with SLVT used on 30 cells
   only. The 15% budget of the swap stage leaves room if a later change
   needs it.
