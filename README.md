@@ -100,7 +100,8 @@ Open for the grade:
 - The leakage recovery judges the functional mode alone on the routed
   design, because the sign-off SDC helper refuses a second mode's port
   delays in one session. Shift keeps +207.8 ps of setup at SS.
-- The grade's CI placement adds about five minutes to CI.
+- The grade's placement in CI adds about five minutes, which leaves CI
+  within 2 minutes of its 20-minute aim (1,096 s on an idle machine).
 
 ## Targets
 
@@ -164,10 +165,12 @@ record-12 and record-13, two fresh clones of the same flow up to the
 views, gave the same databases, SPEF, GDS and hand-off SDCs, and only the
 Liberty views differ, which record-12 still wrote nominal
 (runs/record-13/repeat.txt). `signoff/pending` is
-empty. CI (`.ci/run`) on a fresh clone of commit f07e6f3 with an empty
-`HOME` passed its six steps in 753 s, the release 1.1 testbench with its
-coverage and mutants among them, on a machine busy with a sign-off run
-(e6e0a19: 697 s).
+empty. CI (`.ci/run`) on a fresh clone of commit 5a1c368 with an empty
+`HOME` passed its eight steps in 1,096 s (18 min 16 s) on an idle machine,
+the grade's lock and design checks and its `--early` run on its own placed
+database among them. The grade's placement is most of the two new steps,
+so CI is within 2 minutes of its 20-minute aim. On a machine busy with an
+ECO build the same steps took 1,276 s (21 min 17 s).
 The floorplan check in CI holds the placed utilization within 1 point of
 53% and is seen failing on placed designs 2 points above and below.
 
