@@ -417,11 +417,12 @@ Reset            Clock            What it does alone
                                   not yet served waits and is served after
                                   the reset.
 ``cfg_rst_n``    ``cfg_clk``      Resets the register port only. ``cfg_ack``
-                                  is low and ``cfg_rdata`` is 0 from the
-                                  fourth ``cfg_clk`` edge until the next
-                                  acknowledge. A request cut by the reset is
-                                  abandoned, and its write may or may not
-                                  have taken effect. Binning goes on.
+                                  is low from the fourth ``cfg_clk`` edge,
+                                  and ``cfg_rdata`` is 0 after it, until the
+                                  next acknowledge. A request cut by the
+                                  reset is abandoned, and its write may or
+                                  may not have taken effect. Binning goes
+                                  on.
 ===============  ===============  ============================================
 
 After either reset software writes the registers again, because it cannot

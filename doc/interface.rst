@@ -81,8 +81,8 @@ Every point and every strip is one primitive and takes the next primitive
 index. The first primitive of a frame takes the frame's ``PRIM_BASE``. The
 index counts up by one for each primitive and stops at ``0x1FFFF``. That value
 is the overflow index: a primitive numbered ``0x1FFFF`` is never merged (see
-below), and ``STATUS.PRIM_LIMIT`` is set when the first one arrives. A frame
-therefore numbers ``0x1FFFF - PRIM_BASE`` primitives before it overflows.
+below), and ``STATUS.PRIM_LIMIT`` is set by every primitive that takes it. A
+frame therefore numbers ``0x1FFFF - PRIM_BASE`` primitives before it overflows.
 
 Coverage
 --------
@@ -197,9 +197,9 @@ frame with no entries, and its 4,096 headers have fill count 0.
 
 Frame-scoped register writes never split a frame. A write that is
 acknowledged before the frame-end beat is transferred applies to the next
-frame. A write that is acknowledged after the first header word of that frame
-end has been transferred on the list-write stream applies to the frame after
-the next. Between the two, either outcome is allowed.
+frame. A write whose request is raised after the first header word of that
+frame end has been transferred on the list-write stream applies to the frame
+after the next. Between the two, either outcome is allowed.
 
 List-write beat
 ---------------
@@ -212,9 +212,11 @@ Bits             Field
 ===============  ====================================
 
 ``lw_keep[i]`` marks slot ``i`` valid. Slots fill from slot 0 upward, so
-``lw_keep`` is one of ``0001``, ``0011``, ``0111`` or ``1111``. A beat leaves
-with fewer than four slots only when no further list write is ready to join
-it. The data of an invalid slot is not defined.
+``lw_keep`` is one of ``0001``, ``0011``, ``0111`` or ``1111``. A beat is
+formed with fewer than four slots only when no further list write is queued to
+join it. Two formed beats can wait for ``lw_ready``, so after a stall both can
+leave partial, and the beats after them are full until the queued list writes
+run out. The data of an invalid slot is not defined.
 
 List writes leave in append order. All list writes of a frame leave before
 that frame's header words, and the header words leave before any list write
@@ -223,9 +225,9 @@ of the next frame. The order of the header words among themselves is free.
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned byte addresses. Reads of
-unnamed addresses return 0 and writes to them are ignored. Writes to
-read-only fields are ignored.
+Registers are 32 bits wide at 4-byte aligned byte addresses. An address with
+``cfg_addr[1:0]`` other than 0 is unnamed. Reads of unnamed addresses return 0
+and writes to them are ignored. Writes to read-only fields are ignored.
 
 =======  ===============  ======  ============  ===============================================
 Addr     Name             Access  Reset         Fields
@@ -236,7 +238,9 @@ Addr     Name             Access  Reset         Fields
                                                 ``STATUS.READY`` or ``STATUS.BUSY`` is 1.
                                                 Reads 0.
 0x08     ``STATUS``       R/W1C   0             [0] ``READY``: bins initialized since reset.
-                                                [1] ``BUSY``: clearing bins or writing headers.
+                                                [1] ``BUSY``: clearing bins, or queuing header
+                                                words, which can still wait for ``lw_ready``
+                                                after it falls.
                                                 [2] ``PRIM_LIMIT``: a primitive took the
                                                 overflow index (write 1 to clear).
                                                 [3] ``OVERFLOW``: an append was dropped
@@ -265,7 +269,9 @@ working copies taken at ``START`` and at each header dump. The four counters
 count from core reset, wrap at 2^32 and are cleared by a write of any value
 (see Ordering and contention for events in the cycle of the write). Each counter
 has already counted an event when the list write or header word that it
-caused is transferred, so it can be read back after the output drains.
+caused is transferred, so it can be read back after the output drains. Every
+entry, drop and primitive of a frame has been counted when the frame's first
+header word is transferred.
 
 Register port
 -------------
@@ -311,13 +317,14 @@ is served normally.
 
 ``cfg_rst_n`` resets the register port. ``cfg_ack`` is low from the fourth
 rising ``cfg_clk`` edge after ``cfg_rst_n`` falls until the next request is
-acknowledged. ``cfg_rdata`` may change at the first three of those edges and
-is 0 from the fourth until the next acknowledge. A request that is cut by this
-reset is abandoned and is not acknowledged. Its write takes effect if the
-``clk`` domain had already seen the request and not otherwise, so software
-must write the register again. The ``clk`` domain is not affected and binning
-goes on. A request raised in the first cycle after the reset ends is served
-normally.
+acknowledged. ``cfg_rdata`` may change at the first four of those edges and
+is 0 after the fourth until the next acknowledge. A request whose ``cfg_ack``
+is high at one of the first three of those edges has completed, and any other
+request is cut. A request that is cut by this reset is abandoned and is not
+acknowledged. Its write takes effect if the ``clk`` domain had already seen the
+request and not otherwise, so software must write the register again. The
+``clk`` domain is not affected and binning goes on. A request raised in the
+first cycle after the reset ends is served normally.
 
 Ordering and contention
 -----------------------

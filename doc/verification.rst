@@ -115,8 +115,8 @@ These checks run in every cycle of every run:
   stays high until the master has lowered ``cfg_req``
 * ``cfg_rdata`` changes only at the edge where ``cfg_ack`` rises and holds
   at every other edge, whether ``cfg_ack`` is high or low. In a register
-  port reset it may change at the first three ``cfg_clk`` edges after
-  ``cfg_rst_n`` falls, and it must be 0 from the fourth edge until the next
+  port reset it may change at the first four ``cfg_clk`` edges after
+  ``cfg_rst_n`` falls, and it must be 0 after the fourth edge until the next
   acknowledge
 * a request has an acknowledge within 400 ``cfg_clk`` cycles, and every wait
   has a limit of 400,000 ``clk`` cycles, under a 3 ms watchdog
@@ -700,7 +700,7 @@ What is not covered
 * Register reads of ``STATUS.BUSY`` at a chosen time. The bit is only
   polled, and masked in the other reads.
 * Unaligned register addresses and bits above a field's width in ``CAP``
-  and ``SCREEN`` writes, whose outcome the interface document leaves open.
+  and ``SCREEN`` writes.
 * A core reset during a header dump. The two resets overlap only in the
   H1 sweeps, around one register write with both streams idle.
 * The strict steps of a reset sweep rest on two facts of the design
@@ -710,9 +710,8 @@ What is not covered
   pass a step that should fail.
 * The ``frame_control`` branch and ``case`` item above. Which frame-end
   timing reaches the branch is not visible at the ports.
-* The rule that a beat leaves with fewer than four slots only when no
-  further list write is ready, since readiness is internal. Slot order and
-  ``lw_keep`` are checked.
+* The rule for when a beat is formed with fewer than four slots. Slot order
+  and ``lw_keep`` are checked, but not the number of slots in each beat.
 * The design's assertions at the first three ``clk`` edges after power-on,
   which the testbench holds off. Outputs are not judged there either.
 * The value of ``cfg_rdata`` after a write, which the interface document
