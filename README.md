@@ -101,7 +101,8 @@ Open for the grade:
   design, because the sign-off SDC helper refuses a second mode's port
   delays in one session. Shift keeps +207.8 ps of setup at SS.
 - The grade's placement in CI adds about five minutes, which leaves CI
-  within 2 minutes of its 20-minute aim (1,096 s on an idle machine).
+  within 70 s of its 20-minute aim (1,130 s on an idle machine for commit
+  d34d100).
 
 ## Targets
 
@@ -164,13 +165,15 @@ report use only the documented commands of the sign-off SDC helper
 record-12 and record-13, two fresh clones of the same flow up to the
 views, gave the same databases, SPEF, GDS and hand-off SDCs, and only the
 Liberty views differ, which record-12 still wrote nominal
-(runs/record-13/repeat.txt). `signoff/pending` is
-empty. CI (`.ci/run`) on a fresh clone of commit 5a1c368 with an empty
-`HOME` passed its eight steps in 1,096 s (18 min 16 s) on an idle machine,
-the grade's lock and design checks and its `--early` run on its own placed
-database among them. The grade's placement is most of the two new steps,
-so CI is within 2 minutes of its 20-minute aim. On a machine busy with an
-ECO build the same steps took 1,276 s (21 min 17 s).
+(runs/record-13/repeat.txt). `signoff/pending` holds rows for the
+1.1 GHz grade only (Release 1.2 above). CI (`.ci/run`) on a fresh clone of
+commit d34d100 with an empty `HOME` passed its eight steps in 1,130 s
+(18 min 50 s) on an idle machine, the grade's lock and design checks and
+its `--early` run on its own placed database among them (1,096 s for
+commit 5a1c368 on another machine of the same kind). The grade's placement
+is most of the two steps that the grade adds, so CI is within 70 s of its
+20-minute aim. On a machine busy with an ECO build the steps of 5a1c368
+took 1,276 s (21 min 17 s).
 The floorplan check in CI holds the placed utilization within 1 point of
 53% and is seen failing on placed designs 2 points above and below.
 
