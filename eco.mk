@@ -164,9 +164,11 @@ eco1-checks: eco1-clock-report eco1-decap-report
 	  BENCH_DIR=$(ECO_BUILD)/bench CHECKS_BUILD=$(ECO_BUILD)/checks TARGETS_ENV="SOURCES_ROOT=$(ECO_BUILD)" \
 	  FOUR_STATE_ENV="DESIGN_JSON=$(ECO_PATCHES)/design.json FOUR_STATE_TB=$(ECO_BUILD)/checks/four_state_tb.sv"
 
-# Release 1.1's final database, GDS and netlist as released in record-14
+# Release 1.1's final database and netlist as released in record-14, byte for byte, and its GDS with
+# the write dates left out, since the GDS writer stores the time of writing
 eco1-release-check: eco1-views
 	md5sum -c $(ECO_PATCHES)/release1.1.md5
+	python3 eco/flow/gds_digest.py --check $(ECO_PATCHES)/release1.1_gds.md5
 
 # the command on the ECO's layout, then the own checks on it
 eco1-signoff: eco1-views eco1-bench-local
