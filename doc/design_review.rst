@@ -203,10 +203,10 @@ F2     The frozen settings keep SLVT out by        moderate  The grade reads all
        without SLVT Liberty times the trial at               it.                                                fast-1); sign-off timing on the
        +22.1 ps with 514 unconstrained                                                                          grade reads every flavour
        endpoints, against +11.0 ps.
-F3     Only release 1.0.4's database is checked    moderate  make also checks release 1.1's final database,     ``make eco1-release-check``, seen
-       byte for byte. A variable exported by the             GDS and netlist against record-14's md5 sums.      to fail on a wrong sum
-       grade's make file would reach release                 fast.mk exports nothing.
-       1.1's recipes unnoticed.
+F3     Only release 1.0.4's database is checked    moderate  make also checks release 1.1's final database      ``make eco1-release-check``, seen
+       byte for byte. A variable exported by the             and netlist against record-14's md5 sums, and      to fail on a wrong sum, and on a
+       grade's make file would reach release                 its GDS with the write dates left out against      GDS with one coordinate changed
+       1.1's recipes unnoticed.                              run record-15's sum. fast.mk exports nothing.      or cut short (run record-15)
 F4     The plan's port window (50 ps) and mean     minor     Restated: 45.5 ps, 369 ps, 190 to 220 ps. The      Sign-off's port skew and clock
        arrival (398 ps) are 1.0 GHz and late-                conclusion on useful skew stands.                  checks on the grade
        arrival figures. Gate enables lose 190 to

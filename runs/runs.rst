@@ -125,6 +125,15 @@ eco1-2     8d248e8  release 1.1's ECO    +30.4     0.0        +7.0      0       
                     record-14's 1.0.4
                     (SIGNOFF PASS, md5
                     sums as record-14)
+record-15  d34d100  make signoff from    +30.4     0.0        +7.0      0         0      41,263      59.1       3,227
+                    a clean checkout,
+                    all three levels
+                    (1.0.4 and 1.1
+                    SIGNOFF PASS, the
+                    grade OPEN), ECO
+                    release check
+                    fixed for GDS
+                    dates
 =========  =======  ===================  ========  =========  ========  ========  =====  ==========  =========  ========
 
 Skew is the project's own figure (flow/clock_report.tcl) over every register

@@ -25,3 +25,14 @@ judged with the final SPEF (excerpt.txt).
 
 Not run here: release 1.0.4's stages, which were taken from record-14's
 build by their stamps, and the grade.
+
+Correction (run record-15): the GDS stage cannot have run again here, as
+said above. The GDS writer stores the time of writing in the file, and a
+GDS written in run record-15 from a final database with the same md5 sum
+failed record-14's sum on its dates alone. The stage is stamped by the
+content of flow/gds.py, the final DEF and the layer list, which came from a
+final database identical to record-14's, so make kept the GDS that the
+copied build folder held and the OK above compared record-14's own file.
+This is inferred from the stamps and the dates; the build folder of this
+run is no longer there to show it. ``make eco1-release-check`` now compares
+the GDS with its dates left out.

@@ -89,11 +89,11 @@ Open for the grade:
 - The testbench rows on signoff/pending, above. The testbench is locked,
   so they stay until it can run at a clk period that is not a tenth of
   cfg_clk's.
-- `make signoff` with all three levels has not run from a fresh clone,
-  and the grade has no `--release` run, which the open rows would fail.
-  Release 1.1's ECO was rebuilt from the grade's commit on record-14's
-  1.0.4 database and gave SIGNOFF PASS with every own check and the same
-  md5 sums as record-14 (run eco1-2).
+- The grade has no `--release` run, which the open rows would fail.
+  `make signoff` from a fresh clone with all three levels (run record-15,
+  3 h 51 min) gave SIGNOFF PASS for releases 1.0.4 and 1.1 with every own
+  check, and SIGNOFF OPEN for the grade on its testbench rows alone, with
+  the figures of fast-2.
 - The grade's setup margin at SS is +9.8 ps, with SLVT used on 30 cells
   only. The 15% budget of the swap stage leaves room if a later change
   needs it.
@@ -241,7 +241,12 @@ database. The ECO's first plain sign-off run failed only the record check,
 since those rows did not exist yet, and `make eco1-signoff` on the same
 build after they were committed passed with every own check
 (runs/record-14/excerpt_eco1_final.txt). The ECO's views are in
-build/eco1/flow/views.
+build/eco1/flow/views. In run record-15, a fresh clone of d34d100 on a
+machine new to the project, `make signoff` rebuilt 1.0.4 and 1.1 with the
+md5 sums of record-13's and record-14's final databases and netlists. The
+GDS writer stores the time of writing, so `make eco1-release-check` now
+compares the GDS with its dates left out, against record-15's digest; with
+the dates left out, 1.0.4's GDS has record-13's digest.
 
 Release 1.0.4 is commit 9a01f81. From a fresh clone of it with an empty
 build folder (run record-13), `make signoff` gave SIGNOFF PASS with every
@@ -315,7 +320,7 @@ package that the project needs was served, so nothing stands in for another.
 | `make eco1-sources`, `make eco1-bench-local`, `make eco1-bench-old` | the patched RTL, testbench, cases and checks under build/eco1; the patched testbench on the patched RTL, and on the 1.0.4 RTL, where it must fail |
 | `make eco1-synth`, `make eco1-cones`, `make eco1-patch`, `make eco1-repair`, `make eco1-final`, `make eco1-views` | the ECO stages: the patched RTL's synthesis, the changed registers and their cones, the patch on release 1.0.4's final database and its routing, the timing repair, fill and final database, the views |
 | `make eco1-checks`, `make eco1-signoff` | the own checks on the ECO's database, and `signoff run signoff/binner_eco1.toml` with them |
-| `make eco1-clock-report`, `make eco1-decap-report`, `make eco1-layers`, `make eco1-release-check` | the clock and decap reports on the ECO's database, the layers that it changed against 1.0.4's, and its final database, GDS and netlist against record-14's md5 sums |
+| `make eco1-clock-report`, `make eco1-decap-report`, `make eco1-layers`, `make eco1-release-check` | the clock and decap reports on the ECO's database, the layers that it changed against 1.0.4's, and its final database and netlist against record-14's md5 sums and its GDS, with the write dates left out, against run record-15's |
 | `make fast-place`, `make fast-cts`, `make fast-route`, `make fast-vt`, `make fast-eco-timing`, `make fast-eco`, `make fast-final`, `make fast-gds`, `make fast-views` | the 1.1 GHz grade's stages under build/fast: placement, clock tree, detailed routing, the Vt swap, the timing ECO, the leakage recovery, fill and final database, GDS, views |
 | `make fast-checks`, `make fast-clear-check`, `make fast-signoff` | the own checks on the grade's database (with the directed counter-clear test at 909 ps), and `signoff run signoff/binner_fast.toml` with them |
 | `make fast-early`, `make fast-ci-signoff` | the grade's `--early` run on its placed database, and its lock and design checks |
